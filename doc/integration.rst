@@ -1,0 +1,251 @@
+Integration notes
+=================
+
+The engine is one of eight on the accelerator's fabric. It abuts the router on its north edge, takes descriptors from the queue manager and gives completions back over two credit links on the same edge, and is configured over APB from its west edge. The ports and registers are specified in Interface, and the implementation in Specification. This document states what the chip must provide and what the block hands over.
+
+Integration requirements
+------------------------
+
+The engine relies on three properties of its surroundings. The testbench's models provide the first two, and the third cannot be observed in the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Why the engine needs it
+     - Covered by
+   * - ``rst_n`` is also the reset of the router's endpoint of the fabric port and of the queue manager's endpoints of the descriptor and completion links. Each of them is in reset while ``rst_n`` is low.
+     - A core reset alone must clear every outstanding read, write, flit and credit on both sides. Otherwise the beats of an aborted block are loaded as the next block's text, and credits are lost or counted twice (Design review, findings 2 and 3).
+     - ``core_reset`` run
+   * - The router delivers a read from this port behind every earlier write of this port to the same 64-byte line.
+     - Each pass reads the scratch lines that the previous pass wrote. The engine issues the first read of a pass once the last write of the previous pass has been accepted, and the fabric has no write response.
+     - every run, through the testbench's fabric model
+   * - A write that the router has accepted is visible to every port before the queue manager can act on a later completion.
+     - The completion is sent once the block's last write has been accepted, not once it has arrived. A router that holds the last line while the consumer reads after the completion would return stale output.
+     - none in the testbench, because it is a property of the router (Design review, finding 16)
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+     - Notes
+   * - ``clk``
+     - core clock, 850 MHz
+     - The router's endpoint is balanced against the block's clock arrival at its port registers, which the Liberty views state.
+   * - ``pclk``
+     - APB clock, 100 MHz
+     - Asynchronous to ``clk``. No phase relation is needed.
+   * - ``rst_n``
+     - core reset, shared with the router's and the queue manager's endpoints
+     - Asserted asynchronously and released inside on the second ``clk`` edge after the pin rises. ``clk`` must run across the release, because the registers reset synchronously.
+   * - ``presetn``
+     - APB reset
+     - Independent of ``rst_n``. ``pclk`` must run across the release.
+   * - ``scan_en``
+     - test controller
+     - Held at 0 in functional operation.
+
+The APB bus interface carries each access into the core by a request and acknowledge handshake through two-flop synchronizers and keeps ``apb_pready`` low meanwhile, so every access has wait states. The bus fields are held stable while the request crosses. The block's own constraints bound every path of the crossing to one core clock period, and the chip times no path between ``pclk`` and ``clk``. An access reaches the registers only while the core clock runs and the core is out of reset (Interface, Registers and Resets).
+
+Port budgets
+------------
+
+The budgets are the external share of each clock period, counted from the mean clock arrival at the block's port registers, in mode ``func``. Every port is registered at the block edge. The block's share is what remains after the budget and the 35 ps setup uncertainty.
+
+.. list-table:: Port budgets, mode ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Block's share in / out (ns)
+     - Driver
+     - Load (fF)
+   * - ``fab_*``
+     - ``core_clk``
+     - 0.47
+     - 0.53
+     - 0.671 / 0.611
+     - ``BUFx2_ASAP7_75t_R``
+     - 4.0
+   * - ``desc_*``
+     - ``core_clk``
+     - 0.59
+     - 0.59
+     - 0.551 / 0.551
+     - ``BUFx2_ASAP7_75t_R``
+     - 8.0
+   * - ``cmpl_*``
+     - ``core_clk``
+     - 0.59
+     - 0.59
+     - 0.551 / 0.551
+     - ``BUFx2_ASAP7_75t_R``
+     - 8.0
+   * - ``apb_*``
+     - ``apb_clk``
+     - 4.0
+     - 4.0
+     - 5.965 / 5.965
+     - ``BUFx2_ASAP7_75t_R``
+     - 8.0
+
+The scan pins are timed in mode ``shift`` against the 10 ns test clock, with 2.0 ns of input delay on ``scan_in`` and ``scan_en`` and 2.0 ns of output delay on ``scan_out``, and the same driver and an 8 fF load. In mode ``func`` they are idle and ``scan_en`` is 0. ``rst_n`` and ``presetn`` reach only their synchronizers, and their paths are bounded by one core clock period.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+   * - north
+     - fabric read request
+     - 42
+   * - north
+     - fabric read response
+     - 258
+   * - north
+     - fabric write
+     - 330
+   * - north
+     - descriptor link
+     - 66
+   * - north
+     - completion link
+     - 66
+   * - west
+     - APB
+     - 81
+   * - west
+     - clocks and resets
+     - 4
+   * - west
+     - scan
+     - 17
+
+The north pins follow the router's pin order, with read response data and write data interleaved byte by byte as the router's own pins are, and the descriptor and completion links after the fabric port. The order is generated from the port list into ``flow/bwt_engine/north_pins.txt``, which lists the pins from west to east. It is frozen with the RTL, and the pin placement reads it, so a change to it reopens the RTL freeze. The LEF abstract carries the same order.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from a clean checkout into ``build/views``, one corner at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Notes
+   * - GDS
+     - standard cells merged, with the SRAM macros left as references, because the kit's macro views hold no layout
+   * - LEF abstract
+     - pins in the north order, supply pins on M9
+   * - Liberty
+     - one per corner, slow (SS) and fast (FF), written from the functional constraints
+   * - netlist
+     - final netlist with the scan chains stitched
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - one per mode, ``func`` and ``shift``, as in ``constraints``
+
+The SRAM timing in every view rests on the macros' typical-only views derated by 10%, so the Liberty figures for paths through an SRAM are estimates.
+
+Refetch latency per bank
+------------------------
+
+The testbench measures the latency of every bank from the REFETCH registers (Interface, Registers). A bank counts as measured only when its register shows a first step that started without waiting. The limit is in Specification, Sign-off targets.
+
+.. list-table:: Refetch latency per bank, filled from the testbench runs
+   :header-rows: 1
+
+   * - Bank
+     - Latency (edges)
+     - Run
+   * - 0
+     -
+     -
+   * - 1
+     -
+     -
+   * - 2
+     -
+     -
+   * - 3
+     -
+     -
+   * - 4
+     -
+     -
+   * - 5
+     -
+     -
+   * - 6
+     -
+     -
+   * - 7
+     -
+     -
+   * - 8
+     -
+     -
+   * - 9
+     -
+     -
+   * - 10
+     -
+     -
+   * - 11
+     -
+     -
+   * - 12
+     -
+     -
+   * - 13
+     -
+     -
+   * - 14
+     -
+     -
+   * - 15
+     -
+     -
+
+Scan
+----
+
+The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``. In shift mode ``scan_en`` is 1, and the chip drives ``clk`` and ``pclk`` from one 100 MHz test clock. A chain may invert the shifted data (Interface, Scan). Chain 0 begins with the APB domain's registers, joined to the core's by a lockup latch.
+
+.. list-table:: Scan chains, filled from the stitched netlist
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+   * - 0
+     -
+   * - 1
+     -
+   * - 2
+     -
+   * - 3
+     -
+   * - 4
+     -
+   * - 5
+     -
+   * - 6
+     -
+   * - 7
+     -
+
+Power
+-----
+
+The supply pins VDD and VSS are the block's M9 straps, which run across the whole block, and the chip's grid connects to every strap. Static IR drop adds across the block and chip levels. The block is flat, and its share is 2% per rail (12.6 mV at 0.63 V), measured at SS from ideal supplies on its M9 pins, with 1.5 mW for each of the 20 SRAM macros and the cells at the power of the workload run. The drop of the chip's grid from its supply to those pins is the chip's share, and the chip must budget it on top of the block's.
