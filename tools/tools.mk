@@ -1,0 +1,67 @@
+# tool commands and their recipes, included by the Makefile
+
+THREADS ?= 4
+SYNTH ?= gatesyn
+LAYOUT ?= laypnr -threads $(THREADS) -exit
+SIMULATE ?= poppy sim -nospecify --threads $(THREADS)
+EQUIV ?= eqcheck
+
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+MACRO_MODELS ?= rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+SYNTH_SDC ?= constraints/$(DESIGN).func.sdc
+
+# slow corner for synthesis and equivalence, every threshold that layout may use, macros last
+SS_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+CELL_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+.PHONY: equiv scan-check reset-x-check
+
+# synthesis
+$(NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) SYNTH_NETLIST=$@ SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" \
+	  SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# equivalence: the reference without the scan outputs, the netlist of the last layout stage with scan_out
+# made an inner wire, and the synthesis stages as hints; the checker runs in the real folder, inputs below it.
+# where the reference holds x (undriven bits, reads past an end), an x of the reference may take any value
+EQUIV_STAGE ?= place
+EQUIV_DIR = $(realpath $(BUILD_DIR))/equiv_$(EQUIV_STAGE)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SS_LIBS) $(MACRO_LIBS))))
+
+$(BUILD_DIR)/reference.v: $(RTL_FILES)
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(BUILD_DIR)/reference.findings -o $@ $(RTL_FILES)
+
+equiv: $(BUILD_DIR)/reference.v $(BUILD_DIR)/$(EQUIV_STAGE).stamp
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(BUILD_DIR)/reference.v $(BUILD_DIR)/reference.v.boxes $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf 'read_db %s\nwrite_verilog %s\n' $(realpath $(BUILD_DIR))/$(EQUIV_STAGE).odb $(EQUIV_DIR)/in/layout.v > $(EQUIV_DIR)/write_netlist.tcl
+	$(LAYOUT) $(EQUIV_DIR)/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1
+	python3 tools/drop_scan_out.py $(EQUIV_DIR)/in/layout.v $(EQUIV_DIR)/in/netlist.v
+	sed -e "s|@LIBS@|[$(EQUIV_LIBS)]|" -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(BUILD_DIR)/reference.findings && echo dont_care || echo free)|" \
+	  tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log
+
+# scan shift through every chain of the placed netlist
+scan-check: $(BUILD_DIR)/place.stamp
+	mkdir -p $(BUILD_DIR)/scan_check
+	printf 'read_db %s\nwrite_verilog %s\n' $(realpath $(BUILD_DIR))/place.odb $(realpath $(BUILD_DIR))/scan_check/place.v > $(BUILD_DIR)/scan_check/write_netlist.tcl
+	$(LAYOUT) $(BUILD_DIR)/scan_check/write_netlist.tcl > $(BUILD_DIR)/scan_check/write_netlist.log 2>&1
+	python3 flow/checks/scan_shift.py --netlist $(BUILD_DIR)/scan_check/place.v --top $(DESIGN) \
+	  --models $(CELL_MODELS) --macros $(MACRO_MODELS) --simulate "$(SIMULATE) -f {files} --top {top}" --out $(BUILD_DIR)/scan_check
+
+# four-state reset check of the RTL
+reset-x-check: $(RTL_FILES)
+	python3 flow/checks/reset_x.py --files $(RTL_FILES) --macros $(MACRO_MODELS) \
+	  --models $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v --simulate "$(SIMULATE) -f {files} --top {top}" --out $(BUILD_DIR)/reset_x_check
