@@ -253,7 +253,7 @@ The registers are in the core clock domain. The APB bus interface carries each a
      - 0
      - bank b = 0 to 15: bit 31 set once a tie's first step has started in bank b without waiting, bits 3:0 the largest refetch latency of such steps since the last clear
 
-Unused register bits read 0. Each block copies the committed bases when it starts, so a commit while a block runs takes effect from the next block. The first step of a tie starts in the bank that holds byte (i + 6) mod N of the rotation on the node's first input, where i is that rotation's index. A step waits when its request is not granted in the cycle after the tie request, because another requester holds a bank or another tie of the same level goes first.
+Unused register bits read 0. Each block copies the committed bases when it starts, so a commit while a block runs takes effect from the next block. The first step of a tie starts in the bank that holds byte (i + 6) mod N of the rotation on the node's first input, where i is that rotation's index. A step waits when its request is not granted in the cycle after the tie request, because another requester holds a bank or another tie of the same level goes first. A step whose two rotations need two rows of one bank is split into two requests, and counts as waiting too.
 
 Resets
 ------

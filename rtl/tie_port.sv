@@ -277,7 +277,7 @@ module tie_port
       step_room_a <= cursor.room_a > POS_BITS'(8) ? 4'd8 : cursor.room_a[3:0];
       step_room_b <= cursor.room_b > POS_BITS'(8) ? 4'd8 : cursor.room_b[3:0];
       step_age <= chosen_age;
-      step_waited <= !chosen_new;
+      step_waited <= !chosen_new || split;
       step_bank <= cursor.position_a[BANK_BITS+2:3];
     end else begin
       if (step_age != 4'hf) begin
