@@ -51,7 +51,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "bwt_engine_tb",
+    "files": [
+      "tb/fabric_model.sv",
+      "tb/queue_manager.sv",
+      "tb/bwt_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 13,
+    "plusargs": [
+      "+test=workload",
+      "+test=lengths",
+      "+test=large",
+      "+test=periodic",
+      "+test=refetch",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=commit",
+      "+test=errors",
+      "+test=segments"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/bwt_model.py",
   "macros": [
