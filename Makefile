@@ -1,0 +1,100 @@
+DESIGN := bwt_engine
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD_DIR ?= build
+NETLIST ?= $(BUILD_DIR)/synth/$(DESIGN).v
+SDC_FILE ?= constraints/$(DESIGN).func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KLAYOUT ?= klayout
+
+# 0 leaves out the scan swap and stitch, for layout trials on a netlist without scan
+SCAN ?= 1
+OPENROAD ?= openroad
+
+# the synthesis and layout tools, by name and options
+-include tools/tools.mk
+
+export BUILD_DIR NETLIST SDC_FILE PLATFORM_DIR SCAN
+
+STAGES := floorplan pdn place cts route eco finish
+FLOW_SCRIPTS := flow/lib.tcl flow/$(DESIGN)/setup.tcl
+
+floorplan_inputs = $(NETLIST) $(BUILD_DIR)/scan.$(SCAN) $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/north_pins.txt $(wildcard flow/scan_swap.tcl)
+pdn_inputs = $(BUILD_DIR)/floorplan.stamp $(FLOW_SCRIPTS) flow/$(DESIGN)/pdn.tcl
+place_inputs = $(BUILD_DIR)/pdn.stamp $(BUILD_DIR)/scan.$(SCAN) $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/place.tcl $(wildcard flow/scan_stitch.tcl)
+cts_inputs = $(BUILD_DIR)/place.stamp $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/cts.tcl
+route_inputs = $(BUILD_DIR)/cts.stamp $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/route.tcl
+eco_inputs = $(BUILD_DIR)/route.stamp $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/eco.tcl
+finish_inputs = $(BUILD_DIR)/eco.stamp $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/finish.tcl
+
+.PHONY: all synth pins $(STAGES) cts gds picture views ci-flow clean-layout FORCE
+
+all: gds views
+
+synth: $(NETLIST)
+
+pins: flow/$(DESIGN)/north_pins.txt
+
+flow/$(DESIGN)/north_pins.txt: flow/$(DESIGN)/pin_order.tcl
+	tclsh $<
+
+$(BUILD_DIR)/scan.$(SCAN):
+	@mkdir -p $(BUILD_DIR)
+	@rm -f $(BUILD_DIR)/scan.*
+	@echo $(SCAN) > $@
+
+# a stage runs again when the content of its inputs changes, whatever their dates
+define stage_rules
+$(BUILD_DIR)/$(1).inputs: FORCE $$(filter $(BUILD_DIR)/% %.v %.txt,$$($(1)_inputs))
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@md5sum $$($(1)_inputs) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD_DIR)/$(1).stamp: $(BUILD_DIR)/$(1).inputs
+	@test -n "$$(LAYOUT)" || { echo "LAYOUT is not set: tools/tools.mk names the layout tool"; exit 1; }
+	$$(LAYOUT) flow/$(DESIGN)/$(1).tcl 2>&1 | tee $(BUILD_DIR)/logs/$(1).log
+	cp $$< $$@
+
+$(1): $(BUILD_DIR)/$(1).stamp
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+# GDS with the cells' layouts merged; the fake macros have no layout
+gds: $(BUILD_DIR)/$(DESIGN).gds
+$(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/finish.stamp flow/gds_merge.py
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(BUILD_DIR)/final.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd platform=$(PLATFORM_DIR) 2>&1 | tee $(BUILD_DIR)/logs/gds.log
+
+# the floorplan of the final layout: rows, placed cells, macros and pin channels, without wires
+picture: $(BUILD_DIR)/$(DESIGN).png
+$(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/finish.stamp flow/layout_image.py
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd def=$(BUILD_DIR)/final.def -rd image=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd lef_dir=$(BUILD_DIR)/lef 2>&1 | grep -v 'No mapping for layer' | tee $(BUILD_DIR)/logs/picture.log
+
+# a stage's picture, from its DEF
+$(BUILD_DIR)/%_stage.png: $(BUILD_DIR)/%.stamp flow/layout_image.py
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd def=$(BUILD_DIR)/$*.def -rd image=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd lef_dir=$(BUILD_DIR)/lef 2>&1 | grep -v 'No mapping for layer' | tee $(BUILD_DIR)/logs/picture_$*.log
+
+# hand-off views, one corner a session
+VIEWS := $(BUILD_DIR)/views
+views: gds
+	@mkdir -p $(VIEWS)
+	VIEW=common $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_common.log
+	VIEW=slow $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_slow.log
+	VIEW=fast $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_fast.log
+	cp $(BUILD_DIR)/$(DESIGN).gds $(VIEWS)/
+
+# continuous integration: the flow through global placement, which stops on an unconstrained endpoint,
+# an illegal macro or an unconnected supply; a constraint that matches nothing is caught here
+ci-flow: place
+	@if grep -E '^\[WARNING STA-[0-9]+\].*(not found|matched no|matches no)' $(BUILD_DIR)/logs/floorplan.log $(BUILD_DIR)/logs/place.log; then \
+	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	@echo "ci-flow: placed design passes"
+
+clean-layout:
+	rm -f $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).*) $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/$(DESIGN).png
+
+FORCE:

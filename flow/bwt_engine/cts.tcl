@@ -1,0 +1,112 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins leave the tree builder, which would put them on a macro tree of their own
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+# a clock gate that drives a macro alone, as each bank's does, is sized up: the synthesized ICGx1 took
+# 230 ps at SS into the bank's clock pin and left the bank 150 ps behind the registers around it
+set db [ord::get_db]
+foreach entry $macro_clocks {
+  lassign $entry iterm net
+  set sinks 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr sinks
+    }
+  }
+  if {$sinks} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set gate [$driver getInst]
+    if {[regexp {^ICGx\d+_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> vt]} {
+      $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_$vt]
+    }
+  }
+}
+
+set_dont_use $slvt_cells
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_enable -repair_clock_nets
+
+# each SRAM then joins the nearest leaf net of its own clock, as late as the registers around it
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|CLKBUF)} [$master getName]] && ![$master isSequential]} {
+        set out [[$iterm getInst] findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach entry $macro_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best $root
+  set best_distance inf
+  foreach net [leaf_nets $root] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SLVT only where setup needs it, hold with the plain buffers
+repair_design -slew_margin 10
+# freeing SLVT also frees the kit's barred SLVT cells, so the bar is laid again
+unset_dont_use $slvt_cells
+set_dont_use $dont_use
+repair_timing -setup -setup_margin 10
+set_dont_use $slvt_cells
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+save_stage cts
+report_stage cts
+report_clock_skew

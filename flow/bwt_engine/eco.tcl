@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_stage_spef route
+
+# the last setup and hold misses, repaired in place on the routed design
+set block [ord::get_db_block]
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set before [net_pins]
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    unset_dont_use $slvt_cells
+    set_dont_use $dont_use
+    repair_timing -setup -setup_margin 0
+    set_dont_use $slvt_cells
+  }
+  if {$hold_slack < 0} {
+    repair_timing -hold -hold_margin 2
+  }
+  detailed_placement
+
+  # nets whose pins changed or moved lose their wires and are routed again
+  set after [net_pins]
+  set touched 0
+  dict for {name terms} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets routed again"
+  global_route -end_incremental
+  set bottom [lindex [split $signal_layers -] 0]
+  set top [lindex [split $signal_layers -] 1]
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc [file join $build_dir reports eco_drc.rpt]
+  save_stage eco
+  extract_stage eco
+} else {
+  puts "eco: timing met, nothing to repair"
+  save_stage eco
+}
+
+report_stage eco

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage pdn
+
+# SLVT is kept for timing repair after the tree
+set_dont_use $slvt_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+
+# scan chains follow the placement
+set scan_stitch [file join $flow_dir scan_stitch.tcl]
+if {$::env(SCAN) && [file exists $scan_stitch]} {
+  source $scan_stitch
+  global_placement -incremental -timing_driven -density $place_density
+}
+
+# a buffer at every port; buffer_ports passes over scan_en, which is constant in this mode
+buffer_ports
+set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$scan_enable_net getName] -buffer_name scan_en_port -net_name scan_en_buffered
+
+estimate_parasitics -placement
+repair_design -slew_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage place
+check_macros
+check_supplies
+check_constraints
+report_stage place
+report_spine place
