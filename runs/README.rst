@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run that decided something. Times are in ps, areas in um2. Each run's record gives its commit, the report lines and the cause and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - first synthesis, L = 16 and 32
+     - 827a0e5
+     - synthesis
+     - -109 (estimate)
+     - -57,320 (estimate)
+     -
+     -
+     -
+     - 13,513
+     - 001-first-synthesis
+   * - first layout, plan's outline
+     - 827a0e5, 74e31e6
+     - final
+     - +0.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 17,100
+     - 002-first-layout
