@@ -32,15 +32,16 @@ set slvt_cells *_ASAP7_75t_SL
 
 # outline, frozen at RTL freeze
 #   macros: 16 x 16.72 x 42.00 + 4 x 8.36 x 33.60 = 12,359 um2
-#   cells: 9,000 um2 (synthesis, scan flops included)
-#   core: (12,359 + 9,000) / 0.52 = 41,076 um2
-#   W = 1.5 H: H = sqrt(41,076 / 1.5) = 165.5 um, 613 rows of 0.27 um = 165.51 um
-#   W = 1.5 x 165.51 = 248.27 um, 4,598 sites of 0.054 um = 248.292 um
+#   cells: 15,400 um2 (synthesized netlist after the scan swap, taps included: 15,365 um2 measured
+#   at the floorplan of the first full run, plus the completion timestamps added before the freeze)
+#   core: (12,359 + 15,400) / 0.52 = 53,383 um2
+#   W = 1.5 H: H = sqrt(53,383 / 1.5) = 188.65 um, 699 rows of 0.27 um = 188.73 um
+#   W = 1.5 x 188.73 = 283.10 um, 5,243 sites of 0.054 um = 283.122 um
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
-set core_rows 613
-set core_sites 4598
+set core_rows 699
+set core_sites 5243
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
@@ -48,13 +49,14 @@ set core_height [expr {$core_rows * $row_height}]
 set channel_width 8.0
 
 # spine between the bank rows
-#   crossbar, tie ports, record builder and hold buffers: 4,470 um2 (synthesis estimate)
-#   at 60% over the core width: 4,470 / (0.60 x 248.3) = 30.0 um, 112 rows = 30.24 um
+#   crossbar 1,323 um2, tie ports about 2,500, record builder 283 and SRAM hold buffers about 400
+#   (first synthesis, by module): 4,506 um2 at 60% over the core width 283.1 um = 26.5 um
+#   112 rows = 30.24 um, which leaves room for the placer's share of other logic
 set spine_height 30.24
 
 # fabric band under the north edge
-#   630 port registers, two 256-bit response beats and the 256-bit write line: about 1,900 flops
-#   1,900 x 0.36 um2 with as much logic again, at 52% over 248.3 um: 10.6 um, 40 rows = 10.8 um
+#   fabric port registers, response buffer and write line: 1,772 flops in the first synthesis
+#   1,772 x 0.36 um2 with as much logic again, at 52% over 283.1 um: 8.7 um, 40 rows = 10.8 um
 set fabric_band_height 10.8
 
 # rows beside macros need taps, and a row shorter than this gets none
