@@ -37,6 +37,8 @@ module apb_if (
   logic        busy;
   logic        finished;
   logic        ready_q;
+  logic        reset_answer;
+  logic        answered;
 
   // port input registers
   always_ff @(posedge clk) begin
@@ -70,8 +72,14 @@ module apb_if (
   // An access starts at its setup phase, or at its access phase when the
   // setup phase fell in the reset. The access phase of an answered transfer is
   // still seen in the input registers for two edges, so it is marked finished.
-  assign start = sel_q & ~busy & (~enable_q | ~finished);
+  assign start = sel_q & ~busy & ~answered & (~enable_q | ~finished);
   assign open = start | busy;
+
+  // An access in the core reset is answered from the pins at the end of its
+  // setup phase, so that it ends without a wait state. Its copy in the input
+  // registers must not start it again, so the setup phase is skipped and the
+  // access phase is marked finished.
+  assign reset_answer = apb_psel & ~apb_penable & core_reset_sync;
 
   // four-phase handshake
   // The request is raised only while the acknowledge is seen low, and the core
@@ -86,6 +94,7 @@ module apb_if (
     if (rst) begin
       busy <= 1'b0;
       finished <= 1'b0;
+      answered <= 1'b0;
       reg_req <= 1'b0;
       reg_addr <= '0;
       reg_write <= 1'b0;
@@ -95,9 +104,13 @@ module apb_if (
       apb_prdata <= '0;
     end else begin
       ready_q <= 1'b0;
+      answered <= 1'b0;
 
       if (!(sel_q && enable_q)) begin
         finished <= 1'b0;
+      end
+      if (answered) begin
+        finished <= 1'b1;
       end
 
       if (start) begin
@@ -125,6 +138,13 @@ module apb_if (
         ready_q <= 1'b1;
         apb_pslverr <= reg_error;
         apb_prdata <= reg_rdata;
+      end
+
+      if (reset_answer) begin
+        answered <= 1'b1;
+        ready_q <= 1'b1;
+        apb_pslverr <= 1'b1;
+        apb_prdata <= '0;
       end
     end
   end

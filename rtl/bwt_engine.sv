@@ -145,6 +145,8 @@ module bwt_engine (
   logic [LEN_BITS-1:0]      desc_len;
   logic [7:0]               desc_tag;
   logic [FAB_ADDR_BITS-1:0] desc_dst;
+  logic [31:0]              desc_stamp;
+  logic [31:0]              cycle_count;
   logic                     desc_take;
   logic                     cmpl_in_valid;
   logic [63:0]              cmpl_in_word;
@@ -164,7 +166,9 @@ module bwt_engine (
     .desc_len      (desc_len),
     .desc_tag      (desc_tag),
     .desc_dst      (desc_dst),
+    .desc_stamp    (desc_stamp),
     .desc_take     (desc_take),
+    .cycle_count   (cycle_count),
     .cmpl_in_valid (cmpl_in_valid),
     .cmpl_in_word  (cmpl_in_word),
     .cmpl_in_ready (cmpl_in_ready)
@@ -304,6 +308,8 @@ module bwt_engine (
     .desc_len       (desc_len),
     .desc_tag       (desc_tag),
     .desc_dst       (desc_dst),
+    .desc_stamp     (desc_stamp),
+    .cycle_count    (cycle_count),
     .desc_take      (desc_take),
     .cmpl_in_valid  (cmpl_in_valid),
     .cmpl_in_word   (cmpl_in_word),

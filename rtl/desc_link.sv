@@ -18,7 +18,11 @@ module desc_link (
   output logic [15:0] desc_len,
   output logic [7:0]  desc_tag,
   output logic [39:0] desc_dst,
+  output logic [31:0] desc_stamp,
   input  logic        desc_take,
+
+  // free-running cycle count
+  output logic [31:0] cycle_count,
 
   // completion from the engine
   input  logic        cmpl_in_valid,
@@ -39,6 +43,7 @@ module desc_link (
   logic [15:0] tail_len;
   logic [7:0]  tail_tag;
   logic [39:0] tail_dst;
+  logic [31:0] tail_stamp;
 
   logic        take;
   logic [1:0]  shift_flits;
@@ -63,6 +68,15 @@ module desc_link (
     end
   end
 
+  // cycle count for the acceptance stamps
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_count <= '0;
+    end else begin
+      cycle_count <= cycle_count + 32'd1;
+    end
+  end
+
   // descriptor buffer
   // A take moves the second descriptor, whole or partial, to the head in the
   // same edge, and a flit arriving then goes where the move leaves room.
@@ -81,10 +95,12 @@ module desc_link (
       desc_len <= '0;
       desc_tag <= '0;
       desc_dst <= '0;
+      desc_stamp <= '0;
       tail_src <= '0;
       tail_len <= '0;
       tail_tag <= '0;
       tail_dst <= '0;
+      tail_stamp <= '0;
     end else begin
       if (take) begin
         head_flits <= tail_flits;
@@ -93,6 +109,7 @@ module desc_link (
         desc_len <= tail_len;
         desc_tag <= tail_tag;
         desc_dst <= tail_dst;
+        desc_stamp <= tail_stamp;
       end
 
       if (flit_valid && to_head) begin
@@ -103,6 +120,7 @@ module desc_link (
           desc_tag <= flit_data[63:56];
         end else begin
           desc_dst <= flit_data[39:0];
+          desc_stamp <= cycle_count;
         end
       end
 
@@ -114,6 +132,7 @@ module desc_link (
           tail_tag <= flit_data[63:56];
         end else begin
           tail_dst <= flit_data[39:0];
+          tail_stamp <= cycle_count;
         end
       end
     end

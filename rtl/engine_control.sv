@@ -10,6 +10,8 @@ module engine_control
   input  logic [LEN_BITS-1:0]            desc_len,
   input  logic [7:0]                     desc_tag,
   input  logic [FAB_ADDR_BITS-1:0]       desc_dst,
+  input  logic [31:0]                    desc_stamp,
+  input  logic [31:0]                    cycle_count,
   output logic                           desc_take,
   output logic                           cmpl_in_valid,
   output logic [63:0]                    cmpl_in_word,
@@ -79,7 +81,7 @@ module engine_control
   logic [2:0]               passes;
   logic [2:0]               pass;
   logic [3:0]               status;
-  logic [31:0]              cycles;
+  logic [31:0]              block_stamp;
 
   logic len_bad;
   logic align_bad;
@@ -235,13 +237,10 @@ module engine_control
       passes <= '0;
       pass <= '0;
       status <= '0;
-      cycles <= '0;
+      block_stamp <= '0;
       tree_active <= 1'b0;
     end else begin
       desc_take <= 1'b0;
-      if (state != IDLE) begin
-        cycles <= cycles + 1'b1;
-      end
       case (state)
         IDLE: begin
           if (desc_present) begin
@@ -252,7 +251,9 @@ module engine_control
             block_tag <= desc_tag;
             scratch_a <= cfg_scratch_a;
             scratch_b <= cfg_scratch_b;
-            cycles <= 32'd1;
+            // The stamp is taken in the cycle after the second flit crosses the port, and the
+            // completion is sent in the cycle before cmpl_valid rises, so it moves two cycles back.
+            block_stamp <= desc_stamp - 32'd2;
             state <= CHECK;
           end
         end
@@ -324,7 +325,7 @@ module engine_control
         done_status <= {1'b0, passes, status};
         done_index <= index;
         done_tag <= block_tag;
-        done_cycles <= cycles;
+        done_cycles <= cycle_count - block_stamp;
       end
     end
   end
