@@ -94,6 +94,34 @@ ci-flow: place
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
 	@echo "ci-flow: placed design passes"
 
+# own checks: the placed design against the floorplan and scan targets, and the SLVT share
+UTIL_TARGET ?= 52
+UTIL_TOLERANCE ?= 1.0
+SLVT_LIMIT ?= 28
+.PHONY: targets slvt ci signoff
+targets: $(BUILD_DIR)/place.stamp flow/checks/targets.tcl
+	DEF=$(BUILD_DIR)/place.def FLOORPLAN_REPORT=$(BUILD_DIR)/reports/floorplan.rpt UTIL_TARGET=$(UTIL_TARGET) \
+	  UTIL_TOLERANCE=$(UTIL_TOLERANCE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/checks/targets.tcl 2>&1 | tee $(BUILD_DIR)/logs/targets.log
+
+slvt: $(BUILD_DIR)/finish.stamp flow/checks/slvt_share.tcl
+	DEF=$(BUILD_DIR)/final.def SLVT_LIMIT=$(SLVT_LIMIT) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  flow/checks/slvt_share.tcl 2>&1 | tee $(BUILD_DIR)/logs/slvt.log
+
+# continuous integration: the sign-off command's function checks, the flow through global placement,
+# equivalence of the placed netlist, the early constraint and tap checks, and the floorplan targets
+SIGNOFF ?= signoff
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci -j 8
+	$(MAKE) ci-flow
+	$(MAKE) equiv EQUIV_STAGE=place
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out $(BUILD_DIR)/signoff-early -j 8
+	$(MAKE) targets
+
+# sign-off from a clean checkout: every stage to GDS and views, the command, then the own checks
+signoff: gds views picture
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 --out $(BUILD_DIR)/signoff/$(DESIGN)
+	$(MAKE) scan-check reset-x-check targets slvt
+
 clean-layout:
 	rm -f $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).*) $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/$(DESIGN).png
 

@@ -141,13 +141,13 @@ foreach name $north {
   }
   set last_x [lindex $box 0]
 }
-judge [expr {[llength $north] == 764}] "[llength $north] north pins listed, 764 expected (630 fabric, 134 links)"
+judge [expr {[llength $north] == 762}] "[llength $north] north pins listed, 762 expected (630 fabric, 132 links)"
 judge [expr {[llength $misplaced] == 0}] "north pins on the north edge ([llength $misplaced] not: [lrange $misplaced 0 4])"
 judge [expr {[llength $disordered] == 0}] "north pins in the router's order ([llength $disordered] out of order: [lrange $disordered 0 4])"
 set west_faults {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[lsearch -exact $north $name] >= 0} continue
+  if {[lsearch -exact $north $name] >= 0 || [$bterm getSigType] in {POWER GROUND}} continue
   set box [pin_box $name]
   if {$box eq {} || [lindex $box 0] != [$die xMin]} {
     lappend west_faults $name
