@@ -155,7 +155,13 @@ module engine_control
       head_loaded <= 1'b1;
       head_fixing <= block_len < 16'd16;
     end else if (head_fixing) begin
-      head_bytes[8 * head_position +: 8] <= head_source;
+      // the byte is decoded because a variable part-select target can be misread by a simulator
+      // once the design is converted to a netlist
+      for (int b = 0; b < 16; b++) begin
+        if (head_position == 4'(b)) begin
+          head_bytes[8 * b +: 8] <= head_source;
+        end
+      end
       head_position <= head_position + 1'b1;
       head_fixing <= head_position != 4'd15;
     end

@@ -102,9 +102,15 @@ module run_writer
   logic [FAB_STRB_BITS-1:0] scratch_strb;
   logic [FAB_STRB_BITS-1:0] byte_strb;
 
+  // the slot and lane are decoded because a variable part-select target can be misread by
+  // a simulator once the design is converted to a netlist
   always_comb begin
     scratch_beat = assembly;
-    scratch_beat[64 * count[1:0] +: 64] = root_record;
+    for (int k = 0; k < 4; k++) begin
+      if (count[1:0] == 2'(k)) begin
+        scratch_beat[64 * k +: 64] = root_record;
+      end
+    end
     for (int k = 0; k < FAB_STRB_BITS; k++) begin
       scratch_strb[k] = k / 8 <= int'(count[1:0]);
     end
@@ -232,7 +238,11 @@ module run_writer
 
   always_comb begin
     byte_beat = assembly;
-    byte_beat[8 * stage2_lane +: 8] = out_byte;
+    for (int k = 0; k < FAB_STRB_BITS; k++) begin
+      if (stage2_lane == 5'(k)) begin
+        byte_beat[8 * k +: 8] = out_byte;
+      end
+    end
     for (int k = 0; k < FAB_STRB_BITS; k++) begin
       byte_strb[k] = k <= int'(stage2_lane);
     end
@@ -305,9 +315,9 @@ module run_writer
 
   always_ff @(posedge clk) begin
     if (record_pop && !last_mode) begin
-      assembly[64 * count[1:0] +: 64] <= root_record;
+      assembly <= scratch_beat;
     end else if (stage2_valid) begin
-      assembly[8 * stage2_lane +: 8] <= out_byte;
+      assembly <= byte_beat;
     end
   end
 
