@@ -162,7 +162,7 @@ A pass emits one record per cycle while no node resolves a tie. With a fabric th
 
 A single leaf that must supply a long stretch of records alone refills at about 0.89 records per cycle with that fabric (32 records per leaf, lines of 8 records, a 24-cycle latency plus the two-beat transfer and the buffer write). Text whose sorted order takes long stretches from one run, such as text sorted in segments, therefore runs slower than one record per cycle. This is a known limit, not a fault.
 
-Each tie adds one text fetch per 8 compared bytes. The refetch latency of a tie is the number of clock edges from the node's tie request to the compare result of its first 8-byte step, and it is at most 6 for every bank when no other request competes. The engine measures it in hardware and reports it per bank in the REFETCH registers, so that a testbench reads it from the APB port.
+Each tie adds one text fetch per 8 compared bytes. The refetch latency of a tie is the number of clock edges from the node's tie request to the compare result of its first 8-byte step. It is at most 6 for every bank when no other request competes, and the pipeline (Specification, Tie refetch pipeline) makes it exactly 5 for every bank. In a block of 6 bytes or fewer the key already covers the whole rotation, so a tie there is decided by index without a fetch and is not a refetch. The engine measures it in hardware and reports it per bank in the REFETCH registers, so that a testbench reads it from the APB port.
 
 Registers
 ---------
@@ -258,7 +258,7 @@ Unused register bits read 0. Each block copies the committed bases when it start
 Resets
 ------
 
-rst_n resets the core domain: every register above, the descriptor buffer, the credit counts and any running block. rst_n is also the reset of the router's endpoint of the fabric port and of the queue manager's endpoints of both credit links, so a core reset clears every outstanding read, write and credit on both sides. After the reset, the engine grants its four descriptor credits and waits for completion credits. A block that was running is lost without a completion.
+rst_n resets the core domain: every register above, the descriptor buffer, the credit counts and any running block. Each reset input passes a two-stage synchronizer, so the core leaves reset at the second rising edge of clk after rst_n rises, and the APB bus interface at the second rising edge of pclk after presetn rises. rst_n is also the reset of the router's endpoint of the fabric port and of the queue manager's endpoints of both credit links, so a core reset clears every outstanding read, write and credit on both sides. After the reset, the engine grants its four descriptor credits, one transferred at each of the fourth to seventh rising edges of clk after rst_n rises between two edges, and then waits for completion credits. A block that was running is lost without a completion.
 
 presetn resets only the APB bus interface. It does not disturb the registers or a running block. An access cut off by presetn may or may not have taken effect, and the next access after presetn is served normally.
 

@@ -463,7 +463,7 @@ module tie_port
       for (int j = 0; j < CONTEXTS; j++) begin
         tie_result_valid[j] <= resolve && window_context == CONTEXT_BITS'(j);
       end
-      probe_valid <= window_valid && window_first;
+      probe_valid <= window_valid && window_first && !window_force;
     end
   end
 
