@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 13,
+    "seconds": 11,
     "plusargs": [
       "+test=workload",
       "+test=lengths",

@@ -210,6 +210,57 @@ def segment_text(rng):
             return text
 
 
+def first_step_bank(position):
+    return ((position + KEY_BYTES) >> 3) % 16
+
+
+def level_tie_text(rng, level):
+    # Isolated ties of pass 1 at one tree level, one every third group of 16.
+    # Whichever rotation the node takes as its first input, the first steps
+    # start in all 16 banks. A run of seven equal bytes ties rotations a and
+    # a + 1, and a copied key ties rotations farther apart.
+    size = 4096
+    candidates = []
+    for low in range(16):
+        for high in range(low + 1, 16):
+            if (low ^ high).bit_length() - 1 == level and (high == low + 1 or high - low > KEY_BYTES):
+                candidates.append((low, high))
+    need_low = set(range(16))
+    need_high = set(range(16))
+    plan = []
+    for base in range(0, size - 16, 48):
+        best = None
+        best_gain = 0
+        for low, high in candidates:
+            gain = (first_step_bank(base + low) in need_low) + (first_step_bank(base + high) in need_high)
+            if gain > best_gain:
+                best, best_gain = (base + low, base + high), gain
+        if best is None:
+            continue
+        need_low.discard(first_step_bank(best[0]))
+        need_high.discard(first_step_bank(best[1]))
+        plan.append(best)
+    assert not need_low and not need_high, (level, need_low, need_high)
+    while True:
+        text = tie_free_text(rng, size)
+        for low, high in plan:
+            if high == low + 1:
+                value = rng.randrange(1, 255)
+                text[low - 1] = value ^ 0xAA
+                text[low:low + KEY_BYTES + 1] = bytes([value]) * (KEY_BYTES + 1)
+                text[low + KEY_BYTES + 1] = value ^ 0x55
+            else:
+                body = bytes(rng.randrange(1, 255) for _ in range(KEY_BYTES))
+                for place, tail in ((low, 0x00), (high, 0xFF)):
+                    text[place:place + KEY_BYTES] = body
+                    text[place + KEY_BYTES] = tail
+        groups = {}
+        for i in range(size):
+            groups.setdefault(key(text, i), []).append(i)
+        if sorted(tuple(members) for members in groups.values() if len(members) > 1) == sorted(plan):
+            return text
+
+
 def workload_text():
     return tie_free_text(random.Random(4096), 4096)
 
@@ -233,6 +284,13 @@ def case_texts():
     cases.append(("refetch", refetch_text(rng), "isolated ties whose first step starts in each bank from either node input"))
     cases.append(("segments", segment_text(rng), "segment-ordered text"))
     cases.append(("small_tie_free", tie_free_text(rng, 200), "200 bytes random text without ties"))
+    for size, unit in ((3, b"q"), (5, b"e"), (6, b"k"), (6, b"ab"), (7, b"w"), (8, b"ab")):
+        cases.append(("period%d_len%d" % (len(unit), size), periodic_text(size, unit),
+                      "period %d, length %d" % (len(unit), size)))
+    levels = random.Random(5)
+    for level in range(4):
+        cases.append(("refetch_level%d" % level, level_tie_text(levels, level),
+                      "isolated ties of pass 1 at tree level %d, first steps in every bank" % level))
     return cases
 
 

@@ -266,6 +266,43 @@ module bwt_engine_tb;
     end
   end
 
+  // descriptor credits after every core reset, one at each of the fourth to
+  // seventh edges after rst_n rises
+  int core_release_edge = 0;
+  int core_releases = 0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_release_edge <= 1;
+    end else if (core_release_edge > 0) begin
+      if (desc_credit != (core_release_edge >= 4 && core_release_edge <= 7)) begin
+        report($sformatf("desc_credit %0d at edge %0d after the core reset, expected credits at edges 4 to 7",
+                         desc_credit, core_release_edge));
+      end
+      if (core_release_edge == 7) begin
+        core_releases <= core_releases + 1;
+      end
+      core_release_edge <= (core_release_edge == 7) ? 0 : core_release_edge + 1;
+    end
+  end
+
+  // the bus interface is in reset up to the second pclk edge after presetn rises
+  int apb_release_edge = 0;
+  int apb_setup_edge = 0;
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_release_edge <= 1;
+      apb_setup_edge <= 0;
+    end else if (apb_release_edge > 0) begin
+      if (apb_release_edge <= 2 && apb_pready) begin
+        report($sformatf("apb_pready high at edge %0d after the APB reset", apb_release_edge));
+      end
+      if (apb_psel && !apb_penable && apb_setup_edge == 0) begin
+        apb_setup_edge <= apb_release_edge;
+      end
+      apb_release_edge <= (apb_release_edge == 8) ? 0 : apb_release_edge + 1;
+    end
+  end
+
   // cases
   logic [255:0] case_words [0:1100];
 
@@ -859,6 +896,7 @@ module bwt_engine_tb;
     end
   endtask
 
+  // a first step that did not wait has the pipeline's latency of exactly 5
   task automatic read_refetch(output int worst, output int banks_set);
     logic [31:0] data;
     worst = 0;
@@ -866,8 +904,8 @@ module bwt_engine_tb;
     for (int bank = 0; bank < bank_count; bank++) begin
       reg_read(REG_REFETCH + 12'(4 * bank), data);
       $display("REFETCH[%0d] = %h", bank, data);
-      if (data[30:4] != 0 || (!data[31] && data[3:0] != 0) || (data[31] && data[3:0] == 0)) begin
-        report($sformatf("REFETCH[%0d] = %h is not a flag with a latency", bank, data));
+      if (data[30:4] != 0 || (!data[31] && data[3:0] != 0) || (data[31] && data[3:0] != 5)) begin
+        report($sformatf("REFETCH[%0d] = %h, expected 0 or a flag with latency 5", bank, data));
       end
       if (data[31]) begin
         banks_set++;
@@ -938,6 +976,9 @@ module bwt_engine_tb;
     launch_case("small_tie_free", 8'h5B);
     wait_idle(60000);
     $display("FIGURE cycles %0d", blocks[first].cycles);
+    if (blocks[first].cycles > 12900) begin
+      report($sformatf("4 KB tie-free block took %0d cycles, above the bound of 12900", blocks[first].cycles));
+    end
     expect_idle_registers("after the workload");
   endtask
 
@@ -972,6 +1013,9 @@ module bwt_engine_tb;
   endtask
 
   task automatic test_refetch();
+    string levels [] = '{"refetch_level0", "refetch_level1", "refetch_level2", "refetch_level3"};
+    string short_names [] = '{"len1", "len2", "period1_len3", "len5", "period1_len5", "period1_len6", "period2_len6"};
+    string fetching_names [] = '{"period1_len7", "period2_len8"};
     int worst;
     int banks;
     int worst_periodic;
@@ -998,6 +1042,39 @@ module bwt_engine_tb;
     read_refetch(worst, banks);
     if (banks != 0 || worst != 0) begin
       report("REFETCH not cleared");
+    end
+
+    // isolated ties of pass 1 at one tree level at a time
+    foreach (levels[k]) begin
+      reg_write(REG_REFETCH_CLEAR, 32'h1);
+      launch_case(levels[k], 8'h93 + k);
+      wait_idle(200000);
+      read_refetch(worst, banks);
+      if (banks != 16) begin
+        report($sformatf("%s: only %0d of 16 banks report an unwaited first step", levels[k], banks));
+      end
+    end
+
+    // up to 6 bytes the key holds the whole rotation, so no tie fetches
+    reg_write(REG_REFETCH_CLEAR, 32'h1);
+    foreach (short_names[k]) begin
+      launch_case(short_names[k], 8'hD0 + k);
+    end
+    wait_idle(20000);
+    read_refetch(worst, banks);
+    if (banks != 0) begin
+      report($sformatf("%0d banks report a refetch in blocks of 6 bytes or fewer", banks));
+    end
+
+    // from 7 bytes a tie fetches
+    foreach (fetching_names[k]) begin
+      reg_write(REG_REFETCH_CLEAR, 32'h1);
+      launch_case(fetching_names[k], 8'hD8 + k);
+      wait_idle(20000);
+      read_refetch(worst, banks);
+      if (banks == 0) begin
+        report($sformatf("%s: no bank reports a refetch", fetching_names[k]));
+      end
     end
     expect_idle_registers("after the refetch cases");
   endtask
@@ -1137,6 +1214,9 @@ module bwt_engine_tb;
     launch_case("len300", 8'h39);
     wait_idle(30000);
     expect_idle_registers("after the core resets");
+    if (core_releases != 7) begin
+      report($sformatf("credit order checked after %0d core resets, expected 7", core_releases));
+    end
   endtask
 
   task automatic apb_reset_pulse();
@@ -1195,6 +1275,26 @@ module bwt_engine_tb;
     reg_write(REG_SCRATCH_B_HI, 32'h77);
     staged_b[39:32] = 8'h77;
     reg_expect(REG_SCRATCH_B_HI, 32'h77, "write after the APB reset");
+
+    // setup phase at the second and at the third edge after presetn rises
+    for (int setup_at = 2; setup_at <= 3; setup_at++) begin
+      logic [31:0] value = 32'h5A00_0000 | (32'(setup_at) << 8);
+      apb_reset_pulse();
+      repeat (setup_at - 2) @(posedge pclk);
+      apb_access(1'b1, REG_SCRATCH_B_LO, value, data, slverr, cut);
+      if (slverr || cut || apb_setup_edge != setup_at) begin
+        report($sformatf("write with its setup at edge %0d (seen %0d) after the APB reset: error %0d cut %0d",
+                         setup_at, apb_setup_edge, slverr, cut));
+      end
+      staged_b[31:0] = value;
+      apb_reset_pulse();
+      repeat (setup_at - 2) @(posedge pclk);
+      apb_access(1'b0, REG_SCRATCH_B_LO, 32'h0, data, slverr, cut);
+      if (slverr || cut || data != value || apb_setup_edge != setup_at) begin
+        report($sformatf("read with its setup at edge %0d (seen %0d) after the APB reset: data %h error %0d cut %0d",
+                         setup_at, apb_setup_edge, data, slverr, cut));
+      end
+    end
     if (blocks[block].done) begin
       report("block ended before the APB resets were over");
     end
