@@ -96,8 +96,10 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# SLVT only where setup needs it, hold with the plain buffers
+# SLVT only where setup needs it, hold with the plain buffers; scan_en is repaired with its case lifted
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 # freeing SLVT also frees the kit's barred SLVT cells, so the bar is laid again
 unset_dont_use $slvt_cells
 set_dont_use $dont_use

@@ -5,7 +5,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_stage_spef route
 
-# the last setup and hold misses, repaired in place on the routed design
+# the last setup, hold and slew misses, repaired in place on the routed design
 set block [ord::get_db_block]
 proc net_pins {} {
   set pins {}
@@ -23,17 +23,29 @@ proc net_pins {} {
 
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < 0 || $hold_slack < 0} {
+unset_case_analysis [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: setup [sta::format_time $setup_slack 1], hold [sta::format_time $hold_slack 1], $slew_misses slew misses"
+
+# hold under 3 ps is repaired too, since sign-off's own extraction read port paths up to 4 ps worse
+set hold_target 3e-12
+if {$setup_slack < 0 || $hold_slack < $hold_target || $slew_misses > 0} {
   set before [net_pins]
   global_route -start_incremental
+  if {$slew_misses > 0} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 5
+    set_case_analysis 0 [get_ports scan_en]
+  }
   if {$setup_slack < 0} {
     unset_dont_use $slvt_cells
     set_dont_use $dont_use
     repair_timing -setup -setup_margin 0
     set_dont_use $slvt_cells
   }
-  if {$hold_slack < 0} {
-    repair_timing -hold -hold_margin 2
+  if {$hold_slack < $hold_target} {
+    repair_timing -hold -hold_margin 5
   }
   detailed_placement
 
@@ -57,7 +69,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   save_stage eco
   extract_stage eco
 } else {
-  puts "eco: timing met, nothing to repair"
+  puts "eco: timing and slew met, nothing to repair"
   save_stage eco
 }
 

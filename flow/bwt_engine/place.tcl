@@ -19,8 +19,18 @@ buffer_ports
 set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$scan_enable_net getName] -buffer_name scan_en_port -net_name scan_en_buffered
 
+# later repair removes port buffers on late paths, so the nets between ports and their buffers are held
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getName] ni {clk pclk}} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
+# repair passes over nets held constant, so scan_en gets its tree with the case analysis lifted
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,11 +10,19 @@ global_route -congestion_report_file [file join $build_dir reports congestion.rp
 
 # repair on global-route parasitics, then route the changes again
 estimate_parasitics -global_routing
+
+# placement estimates read the scan_en tree's long nets short, so its slew is repaired again on the routes
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 unset_dont_use $slvt_cells
 set_dont_use $dont_use
 repair_timing -setup -setup_margin 5
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 5
+
+# detailed routing took up to 5 ps of hold, and sign-off read port paths 4 ps worse than the flow
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file [file join $build_dir reports congestion.rpt]
