@@ -163,87 +163,87 @@ Refetch latency per bank
 
 The testbench measures the latency of every bank from the REFETCH registers (Interface, Registers). A bank counts as measured only when its register shows a first step that started without waiting. The limit is in Specification, Sign-off targets.
 
-.. list-table:: Refetch latency per bank, filled from the testbench runs
+.. list-table:: Refetch latency per bank, from the testbench's refetch run at commit 00bf7ea
    :header-rows: 1
 
    * - Bank
      - Latency (edges)
      - Run
    * - 0
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 1
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 2
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 3
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 4
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 5
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 6
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 7
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 8
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 9
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 10
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 11
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 12
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 13
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 14
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
    * - 15
-     -
-     -
+     - 5
+     - ``refetch``, tree levels 0 to 3
 
 Scan
 ----
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``. In shift mode ``scan_en`` is 1, and the chip drives ``clk`` and ``pclk`` from one 100 MHz test clock. A chain may invert the shifted data (Interface, Scan). Chain 0 begins with the APB domain's registers, joined to the core's by a lockup latch.
 
-.. list-table:: Scan chains, filled from the stitched netlist
+.. list-table:: Scan chains of the placed design at commit 193b0ab (own floorplan and scan target check)
    :header-rows: 1
 
    * - Chain
-     - Flops
+     - Scan flops
    * - 0
-     -
+     - 2,547
    * - 1
-     -
+     - 2,547
    * - 2
-     -
+     - 2,547
    * - 3
-     -
+     - 2,547
    * - 4
-     -
+     - 2,547
    * - 5
-     -
+     - 2,546
    * - 6
-     -
+     - 2,546
    * - 7
-     -
+     - 2,546
 
 Power
 -----

@@ -69,7 +69,7 @@ Units
      - log2(L) tie ports and the control port into 16 banks, arbitration, and return selects. A request carries up to four words in slots of fixed parity (slots 0 and 2 even banks, 1 and 3 odd banks), so each return path is an 8-to-1 select.
    * - Leaf prefetch
      - ``leaf_prefetch``, ``leaf_ram``
-     - 4 ``fakeregfile_128x64``, each holding 512 / L records for each of its L / 4 leaves, refilled in 64-byte lines of 8 records, one line buffer per RAM in the response steering, and a two-entry head FIFO per leaf
+     - 4 ``fakeregfile_128x64``, each holding 512 / L records for each of its L / 4 leaves, refilled in 64-byte lines of 8 records, one line buffer per RAM in the response steering, and a three-entry head FIFO per leaf whose RAM read is issued from a registered count, so that no pop reaches the RAM pins
    * - Merge tree
      - ``merge_tree``, ``merge_node``, ``node_fifo``, ``tie_port``
      - L - 1 nodes in log2(L) levels, a 4-entry FIFO at each node output, one tie port and one clock gate per level
@@ -234,9 +234,9 @@ The outline is a rectangle 1.5 times as wide as it is tall, sized for a starting
 
    A_{core} = \frac{A_{macro} + A_{cell}}{0.52}, \quad H = \sqrt{A_{core} / 1.5}, \quad W = 1.5\,H
 
-H is rounded up to whole rows of 0.27 um and W to whole sites of 0.054 um. The macros take 16 x 16.72 x 42.00 + 4 x 8.36 x 33.60 = 12,360 um2. With an estimated 9,000 um2 of cells (scan flops included) this gives 41,076 um2, which rounds to 613 rows and 4,598 sites, 248.29 x 165.51 um.
+H is rounded up to whole rows of 0.27 um and W to whole sites of 0.054 um. The macros take 16 x 16.72 x 42.00 + 4 x 8.36 x 33.60 = 12,359 um2. The plan's estimate of 9,000 um2 of cells gave 248.29 x 165.51 um. The first synthesis measured 15,365 um2 of cells after the scan swap, taps included, which put the first layout at 71.7% (run record First layout in the plan's outline). The outline was therefore frozen from the measured area, with 15,400 um2 of cells, at 53,383 um2, or 699 rows and 5,243 sites, 283.12 x 188.73 um.
 
-.. list-table:: Floorplan figures from the first synthesis and placement (filled from runs/)
+.. list-table:: Floorplan figures, plan's estimate and measured
    :header-rows: 1
 
    * - Figure
@@ -244,32 +244,37 @@ H is rounded up to whole rows of 0.27 um and W to whole sites of 0.054 um. The m
      - Measured
    * - cell area after synthesis, L = 16 (um2)
      - 9,000
-     -
+     - 13,513 (15,492 after the scan swap, taps included)
    * - macro area (um2)
      - 12,360
-     -
+     - 12,359
    * - core area (um2)
      - 41,076
-     -
+     - 53,434
    * - width x height (um)
      - 248.29 x 165.51
-     -
+     - 283.12 x 188.73
+   * - starting utilization
+     - 52%
+     - 52.1%
    * - crossbar, tie port, record builder and hold buffer area (um2)
      - 4,470
-     -
+     - about 4,500 (crossbar 1,323, tie ports about 2,500, record builder 283, hold buffers about 400)
    * - spine height (um)
      - 30.24
-     -
+     - 30.24
    * - fabric band height (um)
      - 10.8
-     -
+     - 10.8
    * - spine local density after placement
      - at most 60%
-     -
+     - 43.2%
+
+The measured figures come from the layout of commit 193b0ab (run record Layout in the frozen outline).
 
 The floorplan follows the data flow from the north edge, where the fabric enters, down through the leaf buffers and the tree to the text store at the south.
 
-.. list-table:: Bands from north to south, at the estimated size
+.. list-table:: Bands from north to south, in the frozen outline
    :header-rows: 1
 
    * - Band
@@ -279,7 +284,7 @@ The floorplan follows the data flow from the north edge, where the fabric enters
      - 10.80
      - fabric port registers, the read-response beats and the writer's line buffer
    * - leaf and tree region
-     - 40.47
+     - 63.69
      - the four leaf RAMs at the top, each centred over the quarter of the width that holds its four leaves, with its line buffer of the response steering beside it, and the merge tree converging on the writer at the north centre
    * - upper bank row
      - 42.00
@@ -291,9 +296,9 @@ The floorplan follows the data flow from the north edge, where the fabric enters
      - 42.00
      - banks 0 to 7 in four facing pairs, flush with the south edge
 
-Each pair places its even bank mirrored (MY) on the west and its odd bank in R0 on the east, so both banks' pins face an 8 um channel between them. A pair is 2 x 16.72 + 8 = 41.44 um wide. The four pairs of a row abut in the middle of the width and take 165.8 um, so the farthest channel lies 62 um from the centre of the spine, and the 41 um at each end of a row holds cells. A channel's rows are too short for taps (rows under 14 um get none), so every channel carries a hard placement blockage and holds only wires. Rows beside the macros keep a 2 um halo, and taps are placed every 25 um.
+Each pair places its even bank mirrored (MY) on the west and its odd bank in R0 on the east, so both banks' pins face an 8 um channel between them. A pair is 2 x 16.72 + 8 = 41.44 um wide. The four pairs of a row stand 0.072 um apart in the middle of the width and take 166.0 um, so the farthest channel lies 62 um from the centre of the spine, and the 58.6 um at each end of a row holds cells. The gap keeps the abutting M4 obstructions of two pairs at the wide-metal spacing. A channel's rows are too short for taps (rows under 14 um get none), so every channel carries a hard placement blockage and holds only wires. Rows beside the macros keep a 2 um halo, and taps are placed every 25 um.
 
-The spine height is set from the synthesized area of the crossbar, the tie ports, the record builder and the SRAM hold buffers at no more than 60% local density over the full width, h = A / (0.60 x W), rounded up to whole rows. The estimate of 4,470 um2 at L = 16 gives 30.0 um, or 112 rows (30.24 um). The fabric band holds about 1,900 flops (630 port registers, two 256-bit response beats and the 256-bit write line) at 0.36 um2 with as much logic again, which at 52% over the width needs 10.6 um, or 40 rows (10.80 um). The leaf and tree region takes the rest of the height. The return data (16 x 64 bits) crosses the spine on M4 and M6 and runs over the banks on M5 to M7, since the macros block M1 to M4 only.
+The spine height is set from the synthesized area of the crossbar, the tie ports, the record builder and the SRAM hold buffers at no more than 60% local density over the full width, h = A / (0.60 x W), rounded up to whole rows. The first synthesis gives about 4,500 um2, which over 283.1 um needs 26.5 um. The spine keeps the plan's 112 rows (30.24 um), which leaves room for the share of other logic that the placer puts there, and it measured 43.2% after placement. The fabric band holds the fabric port's 1,772 flops (port registers, the response buffer and the write line) at 0.36 um2 with as much logic again, which at 52% over the width needs 8.7 um, and keeps the plan's 40 rows (10.80 um). The leaf and tree region takes the rest of the height. The return data (16 x 64 bits) crosses the spine on M4 and M6 and runs over the banks on M5 to M7, since the macros block M1 to M4 only.
 
 .. list-table:: Instances placed by query
    :header-rows: 1
