@@ -19,10 +19,12 @@ buffer_ports
 set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$scan_enable_net getName] -buffer_name scan_en_port -net_name scan_en_buffered
 
-# later repair removes port buffers on late paths, so the nets between ports and their buffers are held
+# later repair removes port buffers on late paths, so the nets between ports and their buffers are held;
+# supply nets stay free, since global_connect skips a held net and the fillers would lose their supplies
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getName] ni {clk pclk}} {
-    [$bterm getNet] setDoNotTouch 1
+  set net [$bterm getNet]
+  if {[$bterm getName] ni {clk pclk} && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
   }
 }
 
