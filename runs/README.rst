@@ -36,3 +36,43 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      - 17,100
      - 002-first-layout
+   * - frozen outline, layout 1 (old netlist)
+     - e97afd5
+     - final
+     - +72.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 16,911
+     - 003-frozen-outline
+   * - frozen outline, layout 2
+     - 4aa1592
+     - final
+     - +35.4
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 17,040
+     - 003-frozen-outline
+   * - frozen outline, layout 3
+     - 193b0ab
+     - final
+     - +85.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 17,041
+     - 003-frozen-outline
+   * - frozen outline, layout 4
+     - 9b4209e
+     - final
+     - +85.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 17,041
+     - 003-frozen-outline
