@@ -31,7 +31,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - A 40-bit base written in two APB writes straddles a block start and sends 32 KB of runs to a wrong address. A core reset alone leaves the core's copy different from the APB registers.
      - serious
      - Registers in the core domain, reached by handshake. Staged bases take effect on a commit write, and each block copies the committed set at its start.
-     - ``commit`` (base update straddling a block start), ``core_reset`` (a block with no APB write after the reset), ``apb_reset`` (presetn during an access)
+     - ``commit`` (base update straddling a block start), ``core_reset`` (after a core reset no descriptor is taken before a commit, second review case 1), ``apb_reset`` (presetn during an access)
    * - 5
      - Three records with equal keys meet at one node. A late step of the resolved tie returns after the next tie opens and orders it wrongly.
      - serious
@@ -92,3 +92,38 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - minor
      - Integration requirement that an accepted write is visible to every port before the queue manager acts on a later completion.
      - none in the testbench. Integration notes, Integration requirements.
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, with nothing run, raised four more cases. Each held for the plan and is fixed in the Specification and the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A core reset alone clears the committed scratch bases to 0, which pass the alignment check. The queue manager, which need not know of the reset, sends a 32 KB block. Pass 1 writes its runs from fabric address 0, and pass 2 reads and writes the same region, so the block completes with good status and wrong output.
+     - serious
+     - A configured flag, cleared by the core reset and set by a COMMIT write, shown in STATUS bit 1. No descriptor credit is granted while it is clear.
+     - ``core_reset`` (a descriptor queued across a core reset alone waits for the commit, and a commit during the reset has no effect)
+   * - 2
+     - The engine and the queue manager synchronize ``rst_n`` each on their own and leave reset in different cycles. A credit sent to the end still in reset is lost for good: the link hangs after the first flit of a descriptor, or completions stall.
+     - serious
+     - The engine sends its first descriptor credit 16 cycles after its own release. The integration notes require the queue manager's endpoints to leave reset within eight cycles of the engine and to send their first completion credit 16 cycles after their own release.
+     - ``core_reset`` (queue manager model released eight cycles before and eight cycles after the engine)
+   * - 3
+     - The router's endpoint is reset with the engine, but the shared fabric is not. Responses to reads accepted before the reset still return, carry no tag, and are loaded as the next block's first text line.
+     - serious
+     - The integration notes require the endpoint to drop the responses of reads accepted before the reset and to take no new request until every earlier read and write has finished.
+     - ``core_reset`` (fabric model keeps its traffic in flight across the reset)
+   * - 4
+     - The APB reset asserts between ``pclk`` edges, but the bus interface samples it as a synchronous reset. With skew in the reset tree, the address and data registers can clear at one edge while the request register loads 1, and the core performs a write with a partly cleared address or data.
+     - serious
+     - Each reset synchronizer has two plain stages behind its clearing stages, and every register takes its reset from the last one, so a reset asserts at a clock edge for the whole domain and its paths are timed. The asynchronously asserted copy only gates the ready, credit and ``apb_pready`` outputs. The core reset is built the same way.
+     - own reset path check on the synthesized netlist (no path from ``rst_n`` or ``presetn`` reaches a register's data input), the sign-off slack check on the paths from the last stage, and ``apb_reset`` (writes cut off by presetn at several offsets leave either the old or the whole new value)

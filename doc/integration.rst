@@ -6,7 +6,7 @@ The engine is one of eight on the accelerator's fabric. It abuts the router on i
 Integration requirements
 ------------------------
 
-The engine relies on three properties of its surroundings. The testbench's models provide the first two, and the third cannot be observed in the testbench.
+The engine relies on five properties of its surroundings. The testbench's models provide the first four, and the fifth cannot be observed in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +17,12 @@ The engine relies on three properties of its surroundings. The testbench's model
    * - ``rst_n`` is also the reset of the router's endpoint of the fabric port and of the queue manager's endpoints of the descriptor and completion links. Each of them is in reset while ``rst_n`` is low.
      - A core reset alone must clear every outstanding read, write, flit and credit on both sides. Otherwise the beats of an aborted block are loaded as the next block's text, and credits are lost or counted twice (Design review, findings 2 and 3).
      - ``core_reset`` run
+   * - After ``rst_n``, the router's endpoint drops every response to a read that it accepted before the reset, and keeps ``fab_rd_req_ready`` and ``fab_wr_ready`` low until every read and write that it accepted before the reset has finished in the fabric. The shared fabric itself is not reset.
+     - The responses carry no tag and are matched to requests by order alone. A response of an aborted block's read that reached the engine after the reset would be loaded as the next block's first text line, and every later line would be shifted; the block would complete with good status and wrong output. A write of the aborted block still in the fabric could also land after the next block's read of the same line.
+     - ``core_reset`` run, with the fabric model's traffic kept in flight across the reset
+   * - The queue manager's endpoints of both links leave reset no more than eight ``clk`` cycles before or after the engine's core, which leaves reset at the fourth rising edge of ``clk`` after ``rst_n`` rises, and send their first completion credit no earlier than 16 cycles after their own release.
+     - Each end synchronizes ``rst_n`` on its own, so the two ends can leave reset in different cycles. A credit sent to an end still in reset is lost for good: the link then hangs after one descriptor, or completions stall. The engine sends its first descriptor credit no earlier than 16 cycles after its own release, and later if the scratch bases have not been committed since the reset (Interface, Resets).
+     - ``core_reset`` run, with the queue manager model released eight cycles before and eight cycles after the engine
    * - The router delivers a read from this port behind every earlier write of this port to the same 64-byte line.
      - Each pass reads the scratch lines that the previous pass wrote. The engine issues the first read of a pass once the last write of the previous pass has been accepted, and the fabric has no write response.
      - every run, through the testbench's fabric model
@@ -41,10 +47,10 @@ Clocks and resets
      - Asynchronous to ``clk``. No phase relation is needed.
    * - ``rst_n``
      - core reset, shared with the router's and the queue manager's endpoints
-     - Asserted asynchronously and released inside on the second ``clk`` edge after the pin rises. ``clk`` must run across the release, because the registers reset synchronously.
+     - Synchronized inside: the registers enter reset at the third or fourth ``clk`` edge after the pin falls and leave it at the fourth edge after the pin rises. ``clk`` must run across both, because the registers reset synchronously. After the reset, software writes the scratch bases and COMMIT before the engine takes a descriptor.
    * - ``presetn``
      - APB reset
-     - Independent of ``rst_n``. ``pclk`` must run across the release.
+     - Independent of ``rst_n``. Synchronized inside like ``rst_n``, on ``pclk``, which must run across assertion and release.
    * - ``scan_en``
      - test controller
      - Held at 0 in functional operation.
@@ -95,7 +101,7 @@ The budgets are the external share of each clock period, counted from the mean c
      - ``BUFx2_ASAP7_75t_R``
      - 8.0
 
-The scan pins are timed in mode ``shift`` against the 10 ns test clock, with 2.0 ns of input delay on ``scan_in`` and ``scan_en`` and 2.0 ns of output delay on ``scan_out``, and the same driver and an 8 fF load. In mode ``func`` they are idle and ``scan_en`` is 0. ``rst_n`` and ``presetn`` reach only their synchronizers, and their paths are bounded by one core clock period.
+The scan pins are timed in mode ``shift`` against the 10 ns test clock, with 2.0 ns of input delay on ``scan_in`` and ``scan_en`` and 2.0 ns of output delay on ``scan_out``, and the same driver and an 8 fF load. In mode ``func`` they are idle and ``scan_en`` is 0. ``rst_n`` and ``presetn`` reach only the clearing stages of their synchronizers, and their paths are bounded by one core clock period.
 
 Pins
 ----

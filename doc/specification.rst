@@ -221,7 +221,7 @@ Setup uncertainty is 35 ps and hold uncertainty 10 ps on every clock. Setup and 
      - the APB bus interface
      - the registers and a running block
 
-Each reset asserts asynchronously through its synchronizer and is released on the second edge of its clock after the pin rises. Every other register uses the synchronized reset synchronously, because ASAP7 has no scan flop with an asynchronous reset, and the reset synchronizers are the only flops outside the scan chains. Every clock gate is forced on while its domain's reset is asserted, so that gated registers reset too. The ready, credit and ``apb_pready`` outputs are gated by the synchronized reset, so that no transfer completes at the first edge of a reset. The reset behaviour at the ports is given in Interface, Resets, and the reset of the router's and the queue manager's endpoints in the integration notes.
+Each ``reset_sync`` has two stages with an asynchronous clear, which assert at once and release on the second edge of the clock after the pin rises, and two plain stages behind them. Every other register uses the output of the fourth stage synchronously, because ASAP7 has no scan flop with an asynchronous reset. That reset asserts and releases at a clock edge, so every register of the domain enters and leaves reset at the same edge, and the path from the fourth stage to each register is timed like any other. A reset that asserted between two edges would reach some registers at one edge and the rest at the next, and in the APB domain such a split could launch a register request with a partly cleared address or data into the core. The two clearing stages are the only flops outside the scan chains. Every clock gate is forced on while its domain's register reset is asserted, so that gated registers reset too. The ready, credit and ``apb_pready`` outputs are gated by a port reset that asserts with the second stage and releases with the fourth, so that no transfer completes at the first edge of a reset. The APB side learns of a core reset from the core's register reset through a ``sync_cell``. The reset behaviour at the ports is given in Interface, Resets, and the reset of the router's and the queue manager's endpoints in the integration notes.
 
 The registers live in the core domain. The APB domain holds only the bus interface, which carries each access into the core by a request and acknowledge handshake through ``sync_cell`` pairs and holds ``apb_pready`` low until the core has finished. The bus fields stay stable while the request crosses, so they are not synchronized bit by bit.
 
@@ -378,7 +378,7 @@ Every gate is a ``clock_gate`` with its test enable on ``scan_en``. A bank gate'
 Scan
 ----
 
-The block has full scan on eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains are stitched after placement in placement order, and the longest chain holds at most 10% more flops than the shortest. The APB domain's registers form the head of chain 0, followed by a lockup latch that is transparent while ``pclk`` is low, and then by core registers. In shift mode both clocks come from one test clock but through different trees, and the latch keeps the core side from seeing the APB side's new value at the same edge. Every scanned register uses its reset synchronously, so shift needs no reset value. The SRAMs and the reset synchronizers are not scanned. The scan pin budgets are given in the integration notes.
+The block has full scan on eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains are stitched after placement in placement order, and the longest chain holds at most 10% more flops than the shortest. The APB domain's registers form the head of chain 0, followed by a lockup latch that is transparent while ``pclk`` is low, and then by core registers. In shift mode both clocks come from one test clock but through different trees, and the latch keeps the core side from seeing the APB side's new value at the same edge. Every scanned register uses its reset synchronously, so shift needs no reset value. The SRAMs and the two clearing stages of each reset synchronizer are not scanned; the two plain stages are. The scan pin budgets are given in the integration notes.
 
 Leaf count
 ----------
@@ -416,6 +416,10 @@ Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold a
    * - control outputs after reset
      - none unknown
      - four-state reset simulation
+     -
+   * - reset inputs
+     - reach no register's data input outside the reset synchronizers
+     - own script on the synthesized netlist
      -
    * - SLVT share
      - at most 28% of cells

@@ -1,6 +1,7 @@
 module apb_if (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
 
   // apb port
   input  logic        apb_psel,
@@ -150,6 +151,6 @@ module apb_if (
   end
 
   // low from the first edge of the apb reset
-  assign apb_pready = ready_q & ~rst;
+  assign apb_pready = ready_q & ~port_rst;
 
 endmodule

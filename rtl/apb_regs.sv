@@ -15,6 +15,9 @@ module apb_regs (
   output logic [39:0]                       cfg_scratch_a,
   output logic [39:0]                       cfg_scratch_b,
 
+  // a commit has been written since the core reset
+  output logic                              cfg_configured,
+
   // engine status
   input  logic                              status_busy,
   input  logic [3:0]                        status_pass,
@@ -95,7 +98,7 @@ module apb_regs (
     end else begin
       case (reg_addr)
         ADDR_ID: read_value = BLOCK_ID;
-        ADDR_STATUS: read_value = {16'd0, blocks_done, status_pass, 3'd0, status_busy};
+        ADDR_STATUS: read_value = {16'd0, blocks_done, status_pass, 2'd0, cfg_configured, status_busy};
         ADDR_LAST: read_value = last_word;
         ADDR_LAST_CYCLES: read_value = last_cycles;
         ADDR_SCRATCH_A_LO: read_value = staged_a[31:0];
@@ -135,6 +138,7 @@ module apb_regs (
       staged_b <= '0;
       cfg_scratch_a <= '0;
       cfg_scratch_b <= '0;
+      cfg_configured <= 1'b0;
     end else if (write_enable) begin
       case (reg_addr)
         ADDR_SCRATCH_A_LO: staged_a[31:0] <= reg_wdata;
@@ -145,6 +149,7 @@ module apb_regs (
           if (reg_wdata[0]) begin
             cfg_scratch_a <= staged_a;
             cfg_scratch_b <= staged_b;
+            cfg_configured <= 1'b1;
           end
         end
         default: begin

@@ -52,19 +52,25 @@ module bwt_engine (
   import bwt_pkg::*;
 
   // resets
+  // rst and apb_rst reset the registers and assert at a clock edge; the
+  // port resets assert at once and gate the ready, credit and pready outputs
   logic rst;
+  logic port_rst;
   logic apb_rst;
+  logic apb_port_rst;
 
   reset_sync u_core_reset (
-    .clk        (clk),
-    .reset_n_in (rst_n),
-    .reset_out  (rst)
+    .clk            (clk),
+    .reset_n_in     (rst_n),
+    .reset_out      (rst),
+    .port_reset_out (port_rst)
   );
 
   reset_sync u_apb_reset (
-    .clk        (pclk),
-    .reset_n_in (presetn),
-    .reset_out  (apb_rst)
+    .clk            (pclk),
+    .reset_n_in     (presetn),
+    .reset_out      (apb_rst),
+    .port_reset_out (apb_port_rst)
   );
 
   // chains are stitched after placement
@@ -82,6 +88,7 @@ module bwt_engine (
   apb_if u_apb_if (
     .clk               (pclk),
     .rst               (apb_rst),
+    .port_rst          (apb_port_rst),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),
@@ -102,6 +109,7 @@ module bwt_engine (
 
   logic [FAB_ADDR_BITS-1:0]       cfg_scratch_a;
   logic [FAB_ADDR_BITS-1:0]       cfg_scratch_b;
+  logic                           cfg_configured;
   logic                           status_busy;
   logic [3:0]                     status_pass;
   logic                           done_pulse;
@@ -126,6 +134,7 @@ module bwt_engine (
     .reg_error     (reg_error),
     .cfg_scratch_a (cfg_scratch_a),
     .cfg_scratch_b (cfg_scratch_b),
+    .cfg_configured (cfg_configured),
     .status_busy   (status_busy),
     .status_pass   (status_pass),
     .done_pulse    (done_pulse),
@@ -155,6 +164,8 @@ module bwt_engine (
   desc_link u_desc_link (
     .clk           (clk),
     .rst           (rst),
+    .port_rst      (port_rst),
+    .configured    (cfg_configured),
     .desc_valid    (desc_valid),
     .desc_data     (desc_data),
     .desc_credit   (desc_credit),
@@ -489,6 +500,7 @@ module bwt_engine (
   fabric_port u_fabric_port (
     .clk              (clk),
     .rst              (rst),
+    .port_rst         (port_rst),
     .fab_rd_req_valid (fab_rd_req_valid),
     .fab_rd_req_ready (fab_rd_req_ready),
     .fab_rd_req_addr  (fab_rd_req_addr),

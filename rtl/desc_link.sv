@@ -1,6 +1,10 @@
 module desc_link (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
+
+  // a commit has been written since the core reset
+  input  logic        configured,
 
   // descriptor link port
   input  logic        desc_valid,
@@ -31,6 +35,7 @@ module desc_link (
 );
 
   localparam logic [2:0] LINK_CREDITS = 3'd4;
+  localparam logic [4:0] CREDIT_HOLDOFF = 5'd16;
 
   logic        flit_valid;
   logic [63:0] flit_data;
@@ -52,6 +57,8 @@ module desc_link (
   logic        first_flit;
   logic [2:0]  credits_owed;
   logic        credit_q;
+  logic [4:0]  holdoff;
+  logic        grant_open;
   logic [3:0]  cmpl_credits;
   logic        cmpl_send;
 
@@ -138,6 +145,20 @@ module desc_link (
     end
   end
 
+  // credit hold-off
+  // The queue manager's endpoint leaves reset within eight cycles of the
+  // engine, so no credit goes out in the first 16 cycles after the reset. No
+  // credit goes out either before the scratch bases have been committed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holdoff <= '0;
+    end else if (holdoff != CREDIT_HOLDOFF) begin
+      holdoff <= holdoff + 5'd1;
+    end
+  end
+
+  assign grant_open = (holdoff == CREDIT_HOLDOFF) & configured;
+
   // descriptor credits
   // The buffer and the credits held by the queue manager never exceed four
   // flits, so at most four credits are ever owed.
@@ -146,13 +167,13 @@ module desc_link (
       credits_owed <= LINK_CREDITS;
       credit_q <= 1'b0;
     end else begin
-      credit_q <= (credits_owed != 3'd0);
-      credits_owed <= credits_owed - {2'd0, credits_owed != 3'd0} + (take ? 3'd2 : 3'd0);
+      credit_q <= grant_open & (credits_owed != 3'd0);
+      credits_owed <= credits_owed - {2'd0, grant_open & (credits_owed != 3'd0)} + (take ? 3'd2 : 3'd0);
     end
   end
 
   // low from the first edge of the core reset
-  assign desc_credit = credit_q & ~rst;
+  assign desc_credit = credit_q & ~port_rst;
 
   // completion sender
   // A flit leaves in one cycle, so the output register is free every cycle and

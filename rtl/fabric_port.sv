@@ -3,6 +3,7 @@ module fabric_port
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     port_rst,
 
   // fabric read request
   output logic                     fab_rd_req_valid,
@@ -113,7 +114,7 @@ module fabric_port
   end
 
   // ready drops at once with the reset, so no beat is taken at its first edge
-  assign fab_rd_rsp_ready = rsp_ready_q && !rst;
+  assign fab_rd_rsp_ready = rsp_ready_q && !port_rst;
 
   // response buffer
   // The head is read through the read pointer, so a pop loads only the pointer and the

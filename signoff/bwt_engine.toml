@@ -105,8 +105,8 @@ reason = "request and acknowledge of the four-phase APB handshake, each through 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2"]
-reason = "the core's synchronized reset, carried to the APB side through a two-flop synchronizer"
+from = ["u_core_reset.stage4"]
+reason = "the core's register reset, carried to the APB side through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
