@@ -98,7 +98,7 @@ ci-flow: place
 UTIL_TARGET ?= 52
 UTIL_TOLERANCE ?= 1.0
 SLVT_LIMIT ?= 28
-.PHONY: targets slvt ci signoff
+.PHONY: targets slvt reset-paths ci signoff
 targets: $(BUILD_DIR)/place.stamp flow/checks/targets.tcl
 	DEF=$(BUILD_DIR)/place.def FLOORPLAN_REPORT=$(BUILD_DIR)/reports/floorplan.rpt UTIL_TARGET=$(UTIL_TARGET) \
 	  UTIL_TOLERANCE=$(UTIL_TOLERANCE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/checks/targets.tcl 2>&1 | tee $(BUILD_DIR)/logs/targets.log
@@ -106,6 +106,11 @@ targets: $(BUILD_DIR)/place.stamp flow/checks/targets.tcl
 slvt: $(BUILD_DIR)/finish.stamp flow/checks/slvt_share.tcl
 	DEF=$(BUILD_DIR)/final.def SLVT_LIMIT=$(SLVT_LIMIT) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  flow/checks/slvt_share.tcl 2>&1 | tee $(BUILD_DIR)/logs/slvt.log
+
+# reset inputs reach only their synchronizers and the port gates, never a register's data input
+reset-paths: $(NETLIST) flow/checks/reset_paths.tcl
+	@mkdir -p $(BUILD_DIR)/logs
+	NETLIST=$(NETLIST) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/checks/reset_paths.tcl 2>&1 | tee $(BUILD_DIR)/logs/reset_paths.log
 
 # continuous integration: the sign-off command's function checks, the flow through global placement,
 # equivalence of the placed netlist, the early constraint and tap checks, and the floorplan targets
@@ -116,11 +121,12 @@ ci:
 	$(MAKE) equiv EQUIV_STAGE=place
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out $(BUILD_DIR)/signoff-early -j 8
 	$(MAKE) targets
+	$(MAKE) reset-paths
 
 # sign-off from a clean checkout: every stage to GDS and views, the command, then the own checks
 signoff: gds views picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 --out $(BUILD_DIR)/signoff/$(DESIGN)
-	$(MAKE) scan-check reset-x-check targets slvt
+	$(MAKE) scan-check reset-x-check reset-paths targets slvt
 
 clean-layout:
 	rm -f $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).*) $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/$(DESIGN).png
