@@ -103,7 +103,7 @@ module fabric_port
     if (rst) begin
       rsp_capture_valid <= 1'b0;
     end else begin
-      rsp_capture_valid <= fab_rd_rsp_valid && fab_rd_rsp_ready;
+      rsp_capture_valid <= fab_rd_rsp_valid && rsp_ready_q;
     end
   end
 
@@ -113,7 +113,9 @@ module fabric_port
     end
   end
 
-  // ready drops at once with the reset, so no beat is taken at its first edge
+  // Ready drops at once with the reset, so the router passes no beat at its first edge.
+  // The registers above use the ungated ready, because the port reset asserts between
+  // edges; a beat they take before the register reset is cleared with the rest.
   assign fab_rd_rsp_ready = rsp_ready_q && !port_rst;
 
   // response buffer
@@ -170,7 +172,7 @@ module fabric_port
       rsp_ready_q <= 1'b0;
     end else begin
       rsp_count <= rsp_count_next;
-      rsp_ready_q <= fab_rd_rsp_ready ? rsp_count_next < COUNT_BITS'(RSP_DEPTH - 1) : rsp_count_next < COUNT_BITS'(RSP_DEPTH);
+      rsp_ready_q <= rsp_ready_q ? rsp_count_next < COUNT_BITS'(RSP_DEPTH - 1) : rsp_count_next < COUNT_BITS'(RSP_DEPTH);
     end
   end
 
