@@ -33,6 +33,7 @@ foreach port {rst_n presetn} {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
     if {[get_property $pin is_port]} {
+      puts "from $port to output $name"
       continue
     }
     set instance [get_full_name [get_cells -of_objects $pin]]
@@ -42,7 +43,9 @@ foreach port {rst_n presetn} {
         set ok 1
       }
     }
-    if {!$ok} {
+    if {$ok} {
+      puts "from $port to $name"
+    } else {
       incr faults
       if {$faults <= 10} {
         puts "from $port to $name: a register that samples the unsynchronized reset"
