@@ -39,7 +39,11 @@ module reset_x_bench;
   always #588 clk = ~clk;
   always #5000 pclk = ~pclk;
 
-  // control outputs, judged from the release of their domain's reset
+  // The gated ready and credit outputs are judged from the rise of their reset
+  // input. The registered outputs are judged once their domain leaves reset, at
+  // the fourth rising edge of its clock after the input rises.
+  logic core_input_released = 1'b0;
+  logic apb_input_released = 1'b0;
   logic core_released = 1'b0;
   logic apb_released = 1'b0;
   int checks = 0;
@@ -57,13 +61,25 @@ module reset_x_bench;
 
   always @(clk or pclk) begin
     #1;
-    judge("desc_credit", desc_credit, core_released);
+    judge("desc_credit", desc_credit, core_input_released);
     judge("cmpl_valid", cmpl_valid, core_released);
     judge("fab_rd_req_valid", fab_rd_req_valid, core_released);
     judge("fab_wr_valid", fab_wr_valid, core_released);
-    judge("fab_rd_rsp_ready", fab_rd_rsp_ready, core_released);
-    judge("apb_pready", apb_pready, apb_released);
+    judge("fab_rd_rsp_ready", fab_rd_rsp_ready, core_input_released);
+    judge("apb_pready", apb_pready, apb_input_released);
     judge("apb_pslverr", apb_pslverr, apb_released);
+  end
+
+  initial begin
+    wait (apb_input_released);
+    repeat (4) @(posedge pclk);
+    apb_released = 1'b1;
+  end
+
+  initial begin
+    wait (core_input_released);
+    repeat (4) @(posedge clk);
+    core_released = 1'b1;
   end
 
   int credits = 0;
@@ -90,14 +106,15 @@ module reset_x_bench;
     // both resets from the start, released apart and off the clock edges
     #23_000;
     presetn = 1'b1;
-    apb_released = 1'b1;
+    apb_input_released = 1'b1;
     #7_310;
     rst_n = 1'b1;
-    core_released = 1'b1;
+    core_input_released = 1'b1;
 
-    // register read, and an access past the register table
+    // register read, an access past the register table, and the commit that opens the credits
     apb_access(1'b0, 12'h000, '0);
     apb_access(1'b1, 12'hffc, 32'h1);
+    apb_access(1'b1, 12'h020, 32'h1);
 
     // completion credits, then a descriptor of length 0, which completes with an error
     repeat (4) @(posedge clk);
@@ -110,14 +127,15 @@ module reset_x_bench;
     for (int cycle = 0; cycle < 200 && credits < 2; cycle++) begin
       @(posedge clk);
     end
-    if (credits >= 2) begin
-      desc_valid <= 1'b1;
-      desc_data <= {8'h5a, 16'd0, 40'd0};
-      @(posedge clk);
-      desc_data <= '0;
-      @(posedge clk);
-      desc_valid <= 1'b0;
+    if (credits < 2) begin
+      $error("no descriptor credits after the commit");
     end
+    desc_valid <= 1'b1;
+    desc_data <= {8'h5a, 16'd0, 40'd0};
+    @(posedge clk);
+    desc_data <= '0;
+    @(posedge clk);
+    desc_valid <= 1'b0;
     repeat (400) @(posedge clk);
 
     $display("%0d checks, %0d unknown, %0d descriptor credits, %0d completions", checks, unknown, credits, completions);
