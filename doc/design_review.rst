@@ -115,8 +115,8 @@ A second reading of the plan and the requirements, with nothing run, raised four
    * - 2
      - The engine and the queue manager synchronize ``rst_n`` each on their own and leave reset in different cycles. A credit sent to the end still in reset is lost for good: the link hangs after the first flit of a descriptor, or completions stall.
      - serious
-     - The engine sends its first descriptor credit 16 cycles after its own release. The integration notes require the queue manager's endpoints to leave reset within eight cycles of the engine and to send their first completion credit 16 cycles after their own release.
-     - ``core_reset`` (queue manager model released eight cycles before and eight cycles after the engine)
+     - The engine sends its first descriptor credit 16 cycles after its own release. The integration notes require the queue manager's endpoints to leave reset by the twelfth edge after ``rst_n`` rises, eight cycles after the engine, and to send their first completion credit 16 cycles after their own release.
+     - ``core_reset`` (queue manager model released at the first and at the twelfth edge after ``rst_n`` rises)
    * - 3
      - The router's endpoint is reset with the engine, but the shared fabric is not. Responses to reads accepted before the reset still return, carry no tag, and are loaded as the next block's first text line.
      - serious

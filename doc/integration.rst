@@ -20,9 +20,9 @@ The engine relies on five properties of its surroundings. The testbench's models
    * - After ``rst_n``, the router's endpoint drops every response to a read that it accepted before the reset, and keeps ``fab_rd_req_ready`` and ``fab_wr_ready`` low until every read and write that it accepted before the reset has finished in the fabric. The shared fabric itself is not reset.
      - The responses carry no tag and are matched to requests by order alone. A response of an aborted block's read that reached the engine after the reset would be loaded as the next block's first text line, and every later line would be shifted; the block would complete with good status and wrong output. A write of the aborted block still in the fabric could also land after the next block's read of the same line.
      - ``core_reset`` run, with the fabric model's traffic kept in flight across the reset
-   * - The queue manager's endpoints of both links leave reset no more than eight ``clk`` cycles before or after the engine's core, which leaves reset at the fourth rising edge of ``clk`` after ``rst_n`` rises, and send their first completion credit no earlier than 16 cycles after their own release.
+   * - The queue manager's endpoints of both links leave reset by the twelfth rising edge of ``clk`` after ``rst_n`` rises, eight cycles after the engine's core, and send their first completion credit no earlier than 16 cycles after their own release.
      - Each end synchronizes ``rst_n`` on its own, so the two ends can leave reset in different cycles. A credit sent to an end still in reset is lost for good: the link then hangs after one descriptor, or completions stall. The engine sends its first descriptor credit no earlier than 16 cycles after its own release, and later if the scratch bases have not been committed since the reset (Interface, Resets).
-     - ``core_reset`` run, with the queue manager model released eight cycles before and eight cycles after the engine
+     - ``core_reset`` run, with the queue manager model released at the first and at the twelfth edge after ``rst_n`` rises
    * - The router delivers a read from this port behind every earlier write of this port to the same 64-byte line.
      - Each pass reads the scratch lines that the previous pass wrote. The engine issues the first read of a pass once the last write of the previous pass has been accepted, and the fabric has no write response.
      - every run, through the testbench's fabric model
