@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 11,
+    "seconds": 23,
     "plusargs": [
       "+test=workload",
       "+test=lengths",

@@ -47,16 +47,19 @@ module bwt_engine_tb;
     logic [39:0] base_b;
     bit overlap;
     bit prefilled;
+    bit bound;
     bit done;
     longint cycles;
   endclass
 
   // clocks and resets
   real period_ns = 1.176;
+  real pclk_period = 10.0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic link_rst_n = 1'b0;
   longint cycle = 0;
 
   initial begin
@@ -71,7 +74,7 @@ module bwt_engine_tb;
   initial begin
     #3.37;
     forever begin
-      #5.0;
+      #(pclk_period / 2.0);
       pclk = ~pclk;
     end
   end
@@ -164,7 +167,7 @@ module bwt_engine_tb;
 
   queue_manager qm (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (link_rst_n),
     .cycle       (cycle),
     .desc_valid  (desc_valid),
     .desc_data   (desc_data),
@@ -192,6 +195,8 @@ module bwt_engine_tb;
   int good_completions = 0;
   int all_completions = 0;
   longint reset_cycle = 0;
+  bit configured = 1'b0;
+  int expected_credit_sets = 0;
   int unsigned random_state = 32'h2545_F491;
 
   // loop bounds held in variables, so that the simulator does not unroll
@@ -233,31 +238,145 @@ module bwt_engine_tb;
     end
   end
 
-  // reset checks: no transfer is accepted from the first edge of a reset,
-  // and registered valid outputs are low from the second. The first edges
-  // after time 0 are left out, because a netlist starts from a random state
-  // that only the first edge of the reset clears.
-  int edges_in_reset = 0;
-  int pclk_edges = 0;
-  always @(posedge clk) begin
-    if (!rst_n && cycle >= 4) begin
-      if (fab_rd_rsp_ready) begin
-        report("fab_rd_rsp_ready high during the core reset");
-      end
-      if (desc_credit) begin
-        report("desc_credit high during the core reset");
-      end
-      if (edges_in_reset >= 1 && (fab_rd_req_valid || fab_wr_valid || cmpl_valid)) begin
-        report("valid output high after the first edge of the core reset");
-      end
-      edges_in_reset <= edges_in_reset + 1;
-    end else begin
-      edges_in_reset <= 0;
+  // COMMIT accesses since the core reset, kept by the APB master
+  realtime commit_start_time = -1.0;
+  realtime commit_end_time = -1.0;
+
+  // core reset. The first edges after time 0 are left out of the port checks,
+  // because a netlist starts from a random state that only the reset clears.
+  logic rst_n_q = 1'b0;
+  int fall_edge = 0;
+  int release_edge = 0;
+  int initial_credits = 0;
+  int first_credit_edge = 0;
+  realtime first_credit_time = -1.0;
+  realtime edge22_time = -1.0;
+  bit deadline_checked = 1'b0;
+  int credit_sets = 0;
+  int first_cmpl_credit_edge = 0;
+  int link_release_edge = -1;
+
+  always @(negedge rst_n) begin
+    commit_start_time = -1.0;
+    commit_end_time = -1.0;
+    configured = 1'b0;
+    #0.01;
+    if (cycle >= 4 && (fab_rd_rsp_ready || desc_credit)) begin
+      report($sformatf("fab_rd_rsp_ready %0d desc_credit %0d as rst_n falls", fab_rd_rsp_ready, desc_credit));
     end
   end
 
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fall_edge = rst_n_q ? 1 : fall_edge + 1;
+      release_edge = 0;
+      initial_credits = 0;
+      first_credit_time = -1.0;
+      edge22_time = -1.0;
+      deadline_checked = 1'b0;
+      first_cmpl_credit_edge = 0;
+      link_release_edge = -1;
+    end else begin
+      fall_edge++;
+      release_edge++;
+    end
+    rst_n_q = rst_n;
+
+    // queue manager endpoints in reset while rst_n is low, and out of it by edge 12
+    if (!rst_n && link_rst_n) begin
+      report("queue manager endpoints out of reset while rst_n is low");
+    end
+    if (rst_n && link_rst_n && link_release_edge < 0) begin
+      link_release_edge = release_edge - 1;
+    end
+    if (rst_n && !link_rst_n && release_edge == 13) begin
+      report("queue manager endpoints still in reset at edge 13 after rst_n rises");
+    end
+
+    // ports in reset up to the fourth edge after rst_n rises
+    if (cycle >= 4 && (!rst_n || release_edge <= 4)) begin
+      if (fab_rd_rsp_ready) begin
+        report($sformatf("fab_rd_rsp_ready high at edge %0d after rst_n rises", release_edge));
+      end
+      if (desc_credit) begin
+        report($sformatf("desc_credit high at edge %0d after rst_n rises", release_edge));
+      end
+    end
+    if (cycle >= 4 && fall_edge >= 5 && release_edge <= 5 && (fab_rd_req_valid || fab_wr_valid || cmpl_valid)) begin
+      report($sformatf("valid output high at edge %0d after rst_n falls, edge %0d after it rises", fall_edge,
+                       release_edge));
+    end
+
+    // a completion credit before the engine counts them is a fault of the queue manager model
+    if (cmpl_credit) begin
+      if (!rst_n || release_edge <= 4) begin
+        report($sformatf("cmpl_credit at edge %0d after rst_n rises, before the engine counts credits", release_edge));
+      end else if (first_cmpl_credit_edge == 0) begin
+        first_cmpl_credit_edge = release_edge;
+        if (release_edge - link_release_edge < 16) begin
+          report($sformatf("first cmpl_credit at edge %0d after rst_n rises, %0d cycles after the link release at %0d",
+                           release_edge, release_edge - link_release_edge, link_release_edge));
+        end
+      end
+    end
+
+    // four descriptor credits at consecutive edges, from edge 22 and after a COMMIT
+    if (rst_n) begin
+      if (release_edge == 22) begin
+        edge22_time = $realtime;
+      end
+      if (desc_credit && initial_credits < 4) begin
+        if (initial_credits == 0) begin
+          if (release_edge < 22) begin
+            report($sformatf("first descriptor credit at edge %0d after rst_n rises, before edge 22", release_edge));
+          end
+          if (commit_start_time < 0) begin
+            report($sformatf("descriptor credit at edge %0d after rst_n rises, before any COMMIT since the reset",
+                             release_edge));
+          end
+          first_credit_edge = release_edge;
+          first_credit_time = $realtime;
+        end
+        initial_credits++;
+        if (initial_credits == 4) begin
+          credit_sets++;
+          $display("descriptor credits at edges %0d to %0d after rst_n rises", first_credit_edge, release_edge);
+        end
+      end else if (initial_credits > 0 && initial_credits < 4) begin
+        report($sformatf("%0d descriptor credits at consecutive edges from edge %0d, expected 4", initial_credits,
+                         first_credit_edge));
+        initial_credits = 4;
+      end
+
+      // the first credit is due by the end of the COMMIT access, or by edge 22 if that comes later
+      if (!deadline_checked && commit_end_time >= 0 && release_edge > 22) begin
+        realtime deadline;
+        deadline = (commit_end_time > edge22_time) ? commit_end_time : edge22_time;
+        if ($realtime > deadline) begin
+          deadline_checked = 1'b1;
+          if (first_credit_time < 0 || first_credit_time > deadline) begin
+            report($sformatf("no descriptor credit by %0.3f ns, the end of the COMMIT access or edge 22 (first at %0.3f)",
+                             deadline, first_credit_time));
+          end
+        end
+      end
+    end
+  end
+
+  // APB reset: apb_pready low from the fall of presetn to the fourth pclk edge after it rises
+  int pclk_edges = 0;
+  int apb_release_edge = 0;
+  int apb_setup_edge = 0;
+
   always @(posedge pclk) begin
     pclk_edges <= pclk_edges + 1;
+  end
+
+  always @(negedge presetn) begin
+    #0.01;
+    if (apb_pready && pclk_edges >= 2) begin
+      report("apb_pready high as presetn falls");
+    end
   end
 
   always @(negedge pclk) begin
@@ -266,34 +385,15 @@ module bwt_engine_tb;
     end
   end
 
-  // descriptor credits after every core reset, one at each of the fourth to
-  // seventh edges after rst_n rises
-  int core_release_edge = 0;
-  int core_releases = 0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      core_release_edge <= 1;
-    end else if (core_release_edge > 0) begin
-      if (desc_credit != (core_release_edge >= 4 && core_release_edge <= 7)) begin
-        report($sformatf("desc_credit %0d at edge %0d after the core reset, expected credits at edges 4 to 7",
-                         desc_credit, core_release_edge));
-      end
-      if (core_release_edge == 7) begin
-        core_releases <= core_releases + 1;
-      end
-      core_release_edge <= (core_release_edge == 7) ? 0 : core_release_edge + 1;
-    end
-  end
-
-  // the bus interface is in reset up to the second pclk edge after presetn rises
-  int apb_release_edge = 0;
-  int apb_setup_edge = 0;
   always @(posedge pclk) begin
     if (!presetn) begin
+      if (apb_pready && pclk_edges >= 2) begin
+        report("apb_pready high at a pclk edge in the APB reset");
+      end
       apb_release_edge <= 1;
       apb_setup_edge <= 0;
     end else if (apb_release_edge > 0) begin
-      if (apb_release_edge <= 2 && apb_pready) begin
+      if (apb_release_edge <= 4 && apb_pready) begin
         report($sformatf("apb_pready high at edge %0d after the APB reset", apb_release_edge));
       end
       if (apb_psel && !apb_penable && apb_setup_edge == 0) begin
@@ -301,6 +401,17 @@ module bwt_engine_tb;
       end
       apb_release_edge <= (apb_release_edge == 8) ? 0 : apb_release_edge + 1;
     end
+  end
+
+  // setup phases in the cycle right after an access phase ended
+  bit apb_ended = 1'b0;
+  int apb_back_to_back = 0;
+
+  always @(posedge pclk) begin
+    if (apb_ended && apb_psel && !apb_penable) begin
+      apb_back_to_back++;
+    end
+    apb_ended = apb_psel && apb_penable && apb_pready;
   end
 
   // cases
@@ -470,6 +581,57 @@ module bwt_engine_tb;
     return 0;
   endfunction
 
+  // a block takes the committed bases that are in force when it starts, so a
+  // block queued without them is bound at the next commit
+  function automatic void bind_block(bench_block block);
+    int size = block.size;
+    block.base_a = committed_a;
+    block.base_b = committed_b;
+    block.status = expected_status(size, block.src, block.dst, committed_a, committed_b);
+    block.bound = 1'b1;
+    if (block.status == 0) begin
+      int passes = block.entry.passes;
+      logic [39:0] trailer = block.dst + round_line(size);
+      for (int k = 0; k < size; k++) begin
+        fabric.poke(block.src + 40'(k), block.entry.text[k]);
+        if (!block.overlap) begin
+          fabric.poke(block.dst + 40'(k), ~block.entry.expected[k]);
+        end
+      end
+      for (int k = size; k < int'(round_line(size)); k++) begin
+        fabric.poke(block.src + 40'(k), 8'hC3);
+        if (!block.overlap) begin
+          fabric.poke(block.dst + 40'(k), 8'h3C);
+        end
+      end
+      for (int k = 0; k < line_bytes; k++) begin
+        fabric.poke(trailer + 40'(k), 8'hEE);
+      end
+      fabric.add_window(block.src, block.src + round_line(size), 3, block.id);
+      fabric.add_window(block.dst, block.dst + 40'(size), 0, block.id);
+      fabric.add_window(trailer, trailer + 40'd64, 1, block.id);
+      if (passes >= 2) begin
+        fabric.add_window(block.base_a, block.base_a + 40'(8 * size), 2, block.id);
+        fabric.add_window(block.base_a, block.base_a + round_line(8 * size), 4, block.id);
+      end
+      if (passes >= 3) begin
+        fabric.add_window(block.base_b, block.base_b + 40'(8 * size), 2, block.id);
+        fabric.add_window(block.base_b, block.base_b + round_line(8 * size), 4, block.id);
+      end
+      if (pending.size() == 0 || pending[0] == block) begin
+        prefill_scratch(block);
+      end
+    end
+  endfunction
+
+  function automatic void bind_waiting_blocks();
+    foreach (pending[k]) begin
+      if (!pending[k].bound) begin
+        bind_block(pending[k]);
+      end
+    end
+  endfunction
+
   function automatic int start_raw_block(bench_case entry, int size, int tag, logic [39:0] src, logic [39:0] dst,
                                          bit overlap = 1'b0);
     bench_block block = new();
@@ -481,42 +643,9 @@ module bwt_engine_tb;
     block.tag = tag & 8'hFF;
     block.src = src;
     block.dst = dst;
-    block.base_a = committed_a;
-    block.base_b = committed_b;
     block.overlap = overlap;
-    block.status = expected_status(size, src, dst, committed_a, committed_b);
-    if (block.status == 0) begin
-      int passes = entry.passes;
-      logic [39:0] trailer = dst + round_line(size);
-      for (int k = 0; k < size; k++) begin
-        fabric.poke(src + 40'(k), entry.text[k]);
-        if (!overlap) begin
-          fabric.poke(dst + 40'(k), ~entry.expected[k]);
-        end
-      end
-      for (int k = size; k < int'(round_line(size)); k++) begin
-        fabric.poke(src + 40'(k), 8'hC3);
-        if (!overlap) begin
-          fabric.poke(dst + 40'(k), 8'h3C);
-        end
-      end
-      for (int k = 0; k < line_bytes; k++) begin
-        fabric.poke(trailer + 40'(k), 8'hEE);
-      end
-      fabric.add_window(src, src + round_line(size), 3, block.id);
-      fabric.add_window(dst, dst + 40'(size), 0, block.id);
-      fabric.add_window(trailer, trailer + 40'd64, 1, block.id);
-      if (passes >= 2) begin
-        fabric.add_window(block.base_a, block.base_a + 40'(8 * size), 2, block.id);
-        fabric.add_window(block.base_a, block.base_a + round_line(8 * size), 4, block.id);
-      end
-      if (passes >= 3) begin
-        fabric.add_window(block.base_b, block.base_b + 40'(8 * size), 2, block.id);
-        fabric.add_window(block.base_b, block.base_b + round_line(8 * size), 4, block.id);
-      end
-      if (pending.size() == 0) begin
-        prefill_scratch(block);
-      end
+    if (configured) begin
+      bind_block(block);
     end
     first = {8'(tag), 16'(size), src};
     second = {24'(next_random()), dst};
@@ -630,6 +759,10 @@ module bwt_engine_tb;
       report($sformatf("block %0d: completion %h, expected tag %h status %0d passes %0d index %0d", block.id, data,
                        block.tag, block.status, passes, (block.status == 0) ? block.entry.primary : 0));
     end
+    if (!block.bound) begin
+      report($sformatf("block %0d completed before any commit of the scratch bases", block.id));
+    end
+    fabric.land_writes();
     if (block.status == 0) begin
       if (fabric.block_last_write(block.id) >= at) begin
         report($sformatf("block %0d: completion sent before its last write was accepted", block.id));
@@ -647,7 +780,7 @@ module bwt_engine_tb;
     all_completions++;
     last_completion = data;
     last_cycles = block.cycles;
-    if (pending.size() > 0 && pending[0].status == 0 && !pending[0].prefilled) begin
+    if (pending.size() > 0 && pending[0].bound && pending[0].status == 0 && !pending[0].prefilled) begin
       prefill_scratch(pending[0]);
     end
   endfunction
@@ -688,8 +821,31 @@ module bwt_engine_tb;
     end
   endtask
 
-  // apb master on pclk
+  // apb master on pclk. With apb_follow set, an access leaves psel high at its
+  // end, and the next one puts its setup phase in the following cycle.
   int apb_waits = 0;
+  bit apb_follow = 1'b0;
+  bit apb_selected = 1'b0;
+
+  function automatic void note_configured();
+    if (!configured) begin
+      configured = 1'b1;
+      expected_credit_sets++;
+    end
+  endfunction
+
+  function automatic void note_commit(bit slverr);
+    if (slverr) begin
+      if (commit_end_time < 0) begin
+        commit_start_time = -1.0;
+      end
+    end else begin
+      if (commit_end_time < 0) begin
+        commit_end_time = $realtime;
+      end
+      note_configured();
+    end
+  endfunction
 
   task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] data,
                               output logic [31:0] rdata, output bit slverr, output bit cut);
@@ -700,13 +856,19 @@ module bwt_engine_tb;
 
     // drive just after an edge and sample in mid-cycle, so that the order of
     // processes at the edge cannot matter
-    @(posedge pclk);
-    #1.0;
+    if (!apb_selected) begin
+      @(posedge pclk);
+      #1.0;
+    end
+    apb_selected = 1'b0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = addr;
     apb_pwdata = write ? data : 32'(next_random());
+    if (write && addr == REG_COMMIT && data[0] && commit_start_time < 0) begin
+      commit_start_time = $realtime;
+    end
     @(posedge pclk);
     #1.0;
     apb_penable = 1'b1;
@@ -724,9 +886,13 @@ module bwt_engine_tb;
         slverr = apb_pslverr;
         apb_waits = waits;
         @(posedge pclk);
+        if (write && addr == REG_COMMIT && data[0]) begin
+          note_commit(slverr);
+        end
         #1.0;
-        apb_psel = 1'b0;
+        apb_psel = apb_follow;
         apb_penable = 1'b0;
+        apb_selected = apb_follow;
         return;
       end
       waits++;
@@ -871,10 +1037,13 @@ module bwt_engine_tb;
     staged_b = base_b;
   endtask
 
+  // blocks waiting for the commit are bound first, because the engine can
+  // take their descriptors before the access ends
   task automatic commit_bases();
-    reg_write(REG_COMMIT, 32'h1);
     committed_a = staged_a;
     committed_b = staged_b;
+    bind_waiting_blocks();
+    reg_write(REG_COMMIT, 32'h1);
   endtask
 
   task automatic expect_active(logic [39:0] base_a, logic [39:0] base_b, string what);
@@ -884,13 +1053,74 @@ module bwt_engine_tb;
     reg_expect(REG_ACTIVE_B_HI, {24'h0, base_b[39:32]}, what);
   endtask
 
+  // one access of a back-to-back sequence, with its expected pslverr and, for a
+  // read, the expected data under a mask
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    bit error;
+  } apb_step;
+
+  function automatic apb_step write_step(logic [11:0] addr, logic [31:0] data, bit error = 1'b0);
+    apb_step step;
+    step.write = 1'b1;
+    step.addr = addr;
+    step.data = data;
+    step.mask = '0;
+    step.error = error;
+    return step;
+  endfunction
+
+  function automatic apb_step read_step(logic [11:0] addr, logic [31:0] data, bit error = 1'b0,
+                                        logic [31:0] mask = 32'hFFFF_FFFF);
+    apb_step step;
+    step.write = 1'b0;
+    step.addr = addr;
+    step.data = data;
+    step.mask = mask;
+    step.error = error;
+    return step;
+  endfunction
+
+  // every access but the last keeps psel high, so no idle cycle comes between them.
+  // Every access crosses to the core by a handshake, so each must have wait states.
+  task automatic apb_sequence(apb_step steps [$], string what);
+    int chained = apb_back_to_back;
+    logic [31:0] data;
+    bit slverr;
+    bit cut;
+    foreach (steps[k]) begin
+      string kind = "read";
+      if (steps[k].write) begin
+        kind = "write";
+      end
+      apb_follow = k + 1 < steps.size();
+      apb_access(steps[k].write, steps[k].addr, steps[k].write ? steps[k].data : 32'h0, data, slverr, cut);
+      if (cut || slverr != steps[k].error || apb_waits == 0) begin
+        report($sformatf("%s, access %0d (%s %h): error %0d, expected %0d, cut %0d, %0d waits", what, k, kind,
+                         steps[k].addr, slverr, steps[k].error, cut, apb_waits));
+      end
+      if (!steps[k].write && (data & steps[k].mask) != (steps[k].data & steps[k].mask)) begin
+        report($sformatf("%s, access %0d: register %h reads %h, expected %h under mask %h", what, k, steps[k].addr,
+                         data, steps[k].data, steps[k].mask));
+      end
+    end
+    apb_follow = 1'b0;
+    if (apb_back_to_back - chained != steps.size() - 1) begin
+      report($sformatf("%s: %0d of %0d accesses started right after the previous one", what,
+                       apb_back_to_back - chained, steps.size() - 1));
+    end
+  endtask
+
   // registers after the last completion, with no block running
   task automatic expect_idle_registers(string what, bit errors_counted = 1'b1);
     logic [31:0] data;
     reg_expect(REG_LAST, last_completion[31:0], what);
     reg_expect(REG_LAST_CYCLES, 32'(last_cycles), what);
     reg_read(REG_STATUS, data);
-    if (data[31:16] != 0 || data[7:0] != 0
+    if (data[31:16] != 0 || data[7:0] != {6'b0, configured, 1'b0}
         || (data[15:8] != 8'(all_completions) && !(errors_counted == 0 && data[15:8] == 8'(good_completions)))) begin
       report($sformatf("%s: STATUS %h with %0d completions, expected idle", what, data, all_completions));
     end
@@ -919,17 +1149,29 @@ module bwt_engine_tb;
   // resets
   task automatic bring_up();
     rst_n = 1'b0;
+    link_rst_n = 1'b0;
     presetn = 1'b0;
     repeat (6) @(posedge pclk);
     #1.3;
     presetn = 1'b1;
     #(period_ns * 3.3);
-    rst_n = 1'b1;
-    await_credits();
+    @(posedge clk);
+    release_core(4);
+    await_core_release();
     reg_expect(REG_ID, ID_VALUE, "identifier");
+    reg_expect(REG_STATUS, 32'h0, "STATUS before the first commit");
     stage_bases(DEFAULT_A, DEFAULT_B);
     commit_bases();
+    await_credits();
     expect_active(DEFAULT_A, DEFAULT_B, "bases after the first commit");
+  endtask
+
+  // the bus interface learns of the core release through a synchronizer
+  task automatic await_core_release();
+    while (!rst_n || release_edge < 5) begin
+      @(posedge clk);
+    end
+    repeat (3) @(posedge pclk);
   endtask
 
   task automatic await_credits();
@@ -937,25 +1179,33 @@ module bwt_engine_tb;
     while (qm.credits_received < 4) begin
       @(posedge clk);
       if (cycle - start > 200) begin
-        report("no descriptor credits after the core reset");
+        report("no descriptor credits after the commit");
         finish_bench();
       end
     end
-
-    // the bus interface learns of the core reset through a synchronizer
-    repeat (3) @(posedge pclk);
   endtask
 
-  // rst_n falls between edges, so the first edge of the reset sees it low
-  task automatic core_reset(int hold);
+  // called just after a clk edge: rst_n rises between two edges, and the link
+  // endpoints leave reset at the given edge after it, from 1 to 12
+  task automatic release_core(int link_edge);
+    #(period_ns * 0.21);
+    rst_n = 1'b1;
+    repeat (link_edge) @(posedge clk);
+    #(period_ns * 0.21);
+    link_rst_n = 1'b1;
+  endtask
+
+  // rst_n falls between edges, so the first edge of the reset sees it low. The
+  // queue manager keeps the descriptors it has not begun to send, and every
+  // block it had sent is lost. The engine leaves reset at the fourth edge after
+  // rst_n rises, and the link endpoints at link_edge.
+  task automatic core_reset(int hold, int link_edge = 4);
+    int kept;
     #(period_ns * 0.37);
     drain_completions();
     rst_n = 1'b0;
+    link_rst_n = 1'b0;
     reset_cycle = cycle;
-    foreach (pending[k]) begin
-      fabric.remove_windows(pending[k].id);
-    end
-    pending.delete();
     staged_a = '0;
     staged_b = '0;
     committed_a = '0;
@@ -964,9 +1214,23 @@ module bwt_engine_tb;
     last_cycles = 0;
     good_completions = 0;
     all_completions = 0;
-    repeat (hold) @(posedge clk);
-    #(period_ns * 0.21);
-    rst_n = 1'b1;
+    for (int step = 1; step <= hold; step++) begin
+      @(posedge clk);
+      if (step == 1) begin
+        #(period_ns * 0.1);
+        kept = qm.waiting_flits() / 2;
+        while (pending.size() > kept) begin
+          fabric.remove_windows(pending[0].id);
+          void'(pending.pop_front());
+        end
+        foreach (pending[k]) begin
+          fabric.remove_windows(pending[k].id);
+          pending[k].bound = 1'b0;
+          pending[k].prefilled = 1'b0;
+        end
+      end
+    end
+    release_core(link_edge);
   endtask
 
   // test sequences
@@ -1109,38 +1373,88 @@ module bwt_engine_tb;
     expect_idle_registers("after the credit stall");
   endtask
 
-  task automatic test_core_reset();
-    int block;
-    logic [31:0] data;
-    bit slverr;
-    bit cut;
-
-    // mid-load, reads outstanding, then a descriptor at once
-    launch("len4092", 8'h31, block);
-    while (!(fabric.block_reads(block) >= 8 && fabric.outstanding() > 0)) begin
+  task automatic wait_in_flight(int lines, int scratch_reads, int writes, int id, longint limit);
+    longint start = cycle;
+    while (!(fabric.outstanding() >= lines && fabric.block_scratch_reads(id) >= scratch_reads
+             && fabric.writes_pending() >= writes)) begin
       @(posedge clk);
-    end
-    core_reset(5);
-    launch_case("len136", 8'h32);
-    wait_idle(30000);
-    expect_active(40'h0, 40'h0, "bases after a core reset");
-    expect_idle_registers("after the reset in mid-load");
-
-    // mid-pass, with scratch reads outstanding
-    stage_bases(DEFAULT_A, DEFAULT_B);
-    commit_bases();
-    launch("len4092", 8'h33, block);
-    while (!(fabric.block_scratch_reads(block) >= 20 && fabric.outstanding() > 1)) begin
-      @(posedge clk);
-      if (blocks[block].done) begin
-        report("no scratch reads seen before the block ended");
+      if (blocks[id].done || cycle - start > limit) begin
+        report($sformatf("block %0d: never %0d lines and %0d writes in flight", id, lines, writes));
         break;
       end
     end
-    core_reset(3);
-    launch_case("len17", 8'h34);
-    launch_case("len136", 8'h35);
+  endtask
+
+  // every read and write in flight at the reset was finished in the fabric, the
+  // responses were dropped, and the next block asked to read before they were
+  function automatic void check_drained(string what, int dropped_before, int held_before, bit writes);
+    $display("%s: %0d reads and %0d writes in flight at the reset, %0d responses dropped, %0d cycles of held requests",
+             what, fabric.reads_at_reset, fabric.writes_at_reset, fabric.dropped - dropped_before,
+             fabric.held_requests - held_before);
+    if (fabric.reads_at_reset < 16) begin
+      report($sformatf("%s: %0d reads in flight at the reset, expected 16 or more", what, fabric.reads_at_reset));
+    end
+    if (writes && fabric.writes_at_reset == 0) begin
+      report($sformatf("%s: no write in flight at the reset", what));
+    end
+    if (fabric.dropped - dropped_before != fabric.reads_at_reset) begin
+      report($sformatf("%s: the router endpoint dropped %0d of the %0d responses in flight", what,
+                       fabric.dropped - dropped_before, fabric.reads_at_reset));
+    end
+    if (fabric.held_requests == held_before) begin
+      report($sformatf("%s: no read request waited for the router endpoint to drain", what));
+    end
+  endfunction
+
+  task automatic test_core_reset();
+    int block;
+    int queued;
+    int dropped;
+    int held;
+    logic [31:0] data;
+    bit slverr;
+    bit cut;
+    logic [39:0] fresh_a = 40'h6D_0000_0000;
+    logic [39:0] fresh_b = 40'h2E_0100_0040;
+    int link_edges [] = '{1, 12};
+
+    // mid-load, reads in flight. Their latency outlasts the commit after the
+    // reset, so the next block asks to read while the endpoint still drains them.
+    fabric.configure(1000, 0, 0, 0, 0, seed);
+    fabric.write_latency = 300;
+    launch("len4092", 8'h31, block);
+    wait_in_flight(16, 0, 0, block, 20000);
+    dropped = fabric.dropped;
+    held = fabric.held_requests;
+    core_reset(5);
+    fabric.configure(24, 0, 0, 0, 0, seed);
+    launch_case("len136", 8'h32);
+    await_core_release();
+    stage_bases(DEFAULT_A, DEFAULT_B);
+    commit_bases();
     wait_idle(30000);
+    check_drained("reset in mid-load", dropped, held, 1'b0);
+    expect_idle_registers("after the reset in mid-load");
+
+    // mid-pass, scratch reads in flight
+    launch("len4092", 8'h33, block);
+    while (fabric.block_scratch_reads(block) == 0 && !blocks[block].done) begin
+      @(posedge clk);
+    end
+    fabric.configure(1000, 0, 0, 0, 0, seed);
+    wait_in_flight(16, 16, 16, block, 20000);
+    dropped = fabric.dropped;
+    held = fabric.held_requests;
+    core_reset(3);
+    fabric.configure(24, 0, 0, 0, 0, seed);
+    launch_case("len300", 8'h34);
+    launch_case("len17", 8'h35);
+    await_core_release();
+    stage_bases(DEFAULT_A, DEFAULT_B);
+    commit_bases();
+    wait_idle(30000);
+    check_drained("reset in mid-pass", dropped, held, 1'b1);
+    fabric.write_latency = 0;
 
     // second flit of a descriptor on the link at the first edge of the reset
     qm.hold = 1'b1;
@@ -1152,24 +1466,22 @@ module bwt_engine_tb;
       #(period_ns * 0.1);
     end while (!(desc_valid && qm.sending_second));
     core_reset(4);
+    if (pending.size() != 0) begin
+      report("descriptor on the link at the reset still queued");
+    end
     launch_case("len9", 8'h37);
+    await_core_release();
+    stage_bases(DEFAULT_A, DEFAULT_B);
+    commit_bases();
     wait_idle(30000);
     expect_idle_registers("after the reset with a flit on the link");
 
-    // registers after a reset with no traffic
+    // a descriptor queued at the queue manager across a core reset alone. Nothing
+    // runs, and no credit is granted, until software commits the bases again.
     launch_case("len300", 8'h38);
     wait_idle(30000);
-    core_reset(8);
-    await_credits();
-    reg_expect(REG_ID, ID_VALUE, "reset value");
-    for (int k = 1; k <= register_count; k++) begin
-      reg_expect(12'(4 * k), 32'h0, "reset value");
-    end
-    for (int bank = 0; bank < bank_count; bank++) begin
-      reg_expect(REG_REFETCH + 12'(4 * bank), 32'h0, "REFETCH reset value");
-    end
-
-    // APB access while the core is in reset, and in the first cycle after
+    qm.hold = 1'b1;
+    launch("len300", 8'h39, queued);
     fork
       core_reset(150);
       begin
@@ -1182,14 +1494,54 @@ module bwt_engine_tb;
         if (!slverr || apb_waits != 0) begin
           report("APB write in the core reset did not end at once with an error");
         end
+        apb_access(1'b1, REG_COMMIT, 32'h1, data, slverr, cut);
+        if (!slverr || apb_waits != 0) begin
+          report("COMMIT in the core reset did not end at once with an error");
+        end
       end
     join
-    apb_access(1'b0, REG_ID, 32'h0, data, slverr, cut);
-    if (!(slverr && data == 0) && !(!slverr && data == ID_VALUE)) begin
-      report($sformatf("APB read in the first cycle after the core reset: data %h error %0d", data, slverr));
+    qm.hold = 1'b0;
+    if (pending.size() != 1 || qm.waiting_flits() != 2) begin
+      report($sformatf("%0d blocks and %0d flits queued after the reset, expected 1 and 2", pending.size(),
+                       qm.waiting_flits()));
     end
-    reg_expect(REG_ID, ID_VALUE, "after the core reset");
-    reg_expect(REG_SCRATCH_A_LO, 32'h0, "write in the core reset ignored");
+    await_core_release();
+    repeat (400) @(posedge clk);
+    if (qm.credits_received != 0 || fabric.block_reads(queued) != 0) begin
+      report($sformatf("%0d descriptor credits and %0d reads without a commit since the reset", qm.credits_received,
+                       fabric.block_reads(queued)));
+    end
+    reg_expect(REG_ID, ID_VALUE, "reset value");
+    for (int k = 1; k <= register_count; k++) begin
+      reg_expect(12'(4 * k), 32'h0, "reset value");
+    end
+    for (int bank = 0; bank < bank_count; bank++) begin
+      reg_expect(REG_REFETCH + 12'(4 * bank), 32'h0, "REFETCH reset value");
+    end
+    stage_bases(fresh_a, fresh_b);
+    repeat (40) @(posedge clk);
+    if (qm.credits_received != 0) begin
+      report("descriptor credits after staging without a commit");
+    end
+    commit_bases();
+    await_credits();
+    expect_active(fresh_a, fresh_b, "bases committed after the core reset");
+    wait_idle(30000);
+    if (!blocks[queued].done || blocks[queued].base_a != fresh_a || blocks[queued].base_b != fresh_b) begin
+      report("block queued across the core reset did not run on the bases committed after it");
+    end
+    expect_idle_registers("after the block queued across the reset");
+
+    // COMMIT as the core leaves reset: it ends with an error, or takes effect
+    core_reset(20);
+    apb_access(1'b1, REG_COMMIT, 32'h1, data, slverr, cut);
+    reg_expect(REG_STATUS, {30'h0, !slverr, 1'b0}, "STATUS after a COMMIT at the release");
+    if (slverr) begin
+      commit_bases();
+    end
+    await_credits();
+    launch_case("len9", 8'h3A);
+    wait_idle(30000);
 
     // APB access in flight when the core reset starts
     fork
@@ -1205,18 +1557,36 @@ module bwt_engine_tb;
         core_reset(40);
       end
     join
-    await_credits();
+    await_core_release();
     reg_expect(REG_ID, ID_VALUE, "after the reset under an access");
 
+    // the link endpoints leave reset at the earliest and the latest edge that
+    // the integration requirements allow, three before and eight after the engine
+    foreach (link_edges[k]) begin
+      core_reset(12, link_edges[k]);
+      await_core_release();
+      stage_bases(DEFAULT_A, DEFAULT_B);
+      commit_bases();
+      launch_case("len9", 8'hF0 + 8 * k);
+      launch_case("len136", 8'hF1 + 8 * k);
+      launch_case("len2", 8'hF2 + 8 * k);
+      launch_case("len300", 8'hF3 + 8 * k);
+      launch_case("len17", 8'hF4 + 8 * k);
+      launch_case("len5", 8'hF5 + 8 * k);
+      wait_idle(60000);
+      $display("link endpoints out of reset at edge %0d after rst_n rises, first completion credit at edge %0d",
+               link_edges[k], first_cmpl_credit_edge);
+      if (first_cmpl_credit_edge != link_edges[k] + 16) begin
+        report($sformatf("first completion credit at edge %0d, expected 16 cycles after the link release at %0d",
+                         first_cmpl_credit_edge, link_edges[k]));
+      end
+      expect_idle_registers($sformatf("after the reset with the link released at edge %0d", link_edges[k]));
+    end
+
     // a block with the bases set again
-    stage_bases(DEFAULT_A, DEFAULT_B);
-    commit_bases();
-    launch_case("len300", 8'h39);
+    launch_case("len300", 8'h3B);
     wait_idle(30000);
     expect_idle_registers("after the core resets");
-    if (core_releases != 7) begin
-      report($sformatf("credit order checked after %0d core resets, expected 7", core_releases));
-    end
   endtask
 
   task automatic apb_reset_pulse();
@@ -1226,6 +1596,32 @@ module bwt_engine_tb;
     #2.9;
     presetn = 1'b1;
   endtask
+
+  // presetn falls at an offset in ns from the setup edge of a write, which
+  // comes two pclk edges after the fork
+  task automatic cut_write(logic [11:0] addr, logic [31:0] value, real offset, output bit cut);
+    logic [31:0] data;
+    bit slverr;
+    fork
+      begin
+        @(posedge pclk);
+        apb_access(1'b1, addr, value, data, slverr, cut);
+      end
+      begin
+        @(posedge pclk);
+        #(2.0 * pclk_period + offset);
+        presetn = 1'b0;
+        repeat (3) @(posedge pclk);
+        #2.9;
+        presetn = 1'b1;
+      end
+    join
+    if (!cut && slverr) begin
+      report($sformatf("write to %h ended with an error before presetn fell", addr));
+    end
+  endtask
+
+  real cut_offsets [] = '{-10.5, -10.0, -9.5, -0.5, 0.0, 0.5, 9.5, 10.0, 10.5, 20.0};
 
   task automatic test_apb_reset();
     int block;
@@ -1276,8 +1672,8 @@ module bwt_engine_tb;
     staged_b[39:32] = 8'h77;
     reg_expect(REG_SCRATCH_B_HI, 32'h77, "write after the APB reset");
 
-    // setup phase at the second and at the third edge after presetn rises
-    for (int setup_at = 2; setup_at <= 3; setup_at++) begin
+    // setup phase from the second edge after presetn rises to the first edge out of reset
+    for (int setup_at = 2; setup_at <= 5; setup_at++) begin
       logic [31:0] value = 32'h5A00_0000 | (32'(setup_at) << 8);
       apb_reset_pulse();
       repeat (setup_at - 2) @(posedge pclk);
@@ -1301,6 +1697,69 @@ module bwt_engine_tb;
     wait_idle(60000);
     expect_idle_registers("after the APB resets");
 
+    // presetn falls before, at and after the edge ahead of the setup phase, the
+    // setup edge and the first access edge of a write. Zero-delay simulation
+    // cannot show the skew between registers that the reset synchronizer
+    // removes, which the timing of the reset paths covers instead.
+    foreach (cut_offsets[k]) begin
+      logic [31:0] old_value = staged_a[31:0];
+      logic [31:0] new_value = 32'h7100_0000 | (32'(k) << 12);
+      logic [39:0] next_a = 40'h19_0000_0000 + (40'(k) << 20);
+      logic [39:0] next_b = 40'h2A_0000_0040 + (40'(k) << 20);
+      logic [31:0] active [4];
+      bit written;
+      bit took;
+
+      cut_write(REG_SCRATCH_A_LO, new_value, cut_offsets[k], cut);
+      if (apb_setup_edge != 0) begin
+        report($sformatf("write at offset %0.1f had its setup phase at edge %0d after presetn rose", cut_offsets[k],
+                         apb_setup_edge));
+      end
+      apb_access(1'b0, REG_SCRATCH_A_LO, 32'h0, data, slverr, cut);
+      if (slverr || cut) begin
+        report($sformatf("first access after presetn at offset %0.1f: error %0d cut %0d", cut_offsets[k], slverr, cut));
+      end
+      if (data != old_value && data != new_value) begin
+        report($sformatf("write cut by presetn at offset %0.1f left %h, neither %h nor %h", cut_offsets[k], data,
+                         old_value, new_value));
+      end
+      staged_a[31:0] = data;
+      written = data == new_value;
+
+      // COMMIT on a core that has had none since its reset
+      core_reset(6);
+      await_core_release();
+      stage_bases(next_a, next_b);
+      cut_write(REG_COMMIT, 32'h1, cut_offsets[k], cut);
+      reg_read(REG_STATUS, data);
+      took = data[1];
+      reg_read(REG_ACTIVE_A_LO, active[0]);
+      reg_read(REG_ACTIVE_A_HI, active[1]);
+      reg_read(REG_ACTIVE_B_LO, active[2]);
+      reg_read(REG_ACTIVE_B_HI, active[3]);
+      if (took && {active[1][7:0], active[0], active[3][7:0], active[2]} != {next_a, next_b}
+          || !took && {active[1], active[0], active[3], active[2]} != 0
+          || active[1][31:8] != 0 || active[3][31:8] != 0) begin
+        report($sformatf("COMMIT cut by presetn at offset %0.1f: STATUS bit 1 %0d, bases %h_%h %h_%h", cut_offsets[k],
+                         took, active[1], active[0], active[3], active[2]));
+      end
+      $display("presetn at %0.1f ns from the setup edge: SCRATCH_A_LO written %0d, COMMIT taken %0d, cut %0d",
+               cut_offsets[k], written, took, cut);
+      if (took) begin
+        committed_a = next_a;
+        committed_b = next_b;
+        note_configured();
+      end else begin
+        repeat (100) @(posedge clk);
+        if (qm.credits_received != 0) begin
+          report($sformatf("descriptor credits after a COMMIT cut at offset %0.1f that did not take effect",
+                           cut_offsets[k]));
+        end
+        commit_bases();
+      end
+      await_credits();
+    end
+
     stage_bases(DEFAULT_A, DEFAULT_B);
     commit_bases();
     launch_case("len300", 8'h42);
@@ -1314,6 +1773,11 @@ module bwt_engine_tb;
     logic [39:0] second_b = 40'h44_0000_0040;
     logic [39:0] third_a = 40'h2B_1000_0000;
     logic [39:0] third_b = 40'h1C_2000_0080;
+    logic [39:0] fourth_a = 40'h6E_0400_0000;
+    logic [39:0] fourth_b = 40'h3D_0000_0040;
+    logic [39:0] fifth_a = 40'h4F_2000_00C0;
+    logic [39:0] fifth_b = 40'h27_0600_0000;
+    apb_step steps [$];
     logic [31:0] data;
     bit slverr;
     bit cut;
@@ -1379,7 +1843,8 @@ module bwt_engine_tb;
       if (blocks[block].done) begin
         break;
       end
-      if (!data[0] || int'(data[7:4]) > 3 || int'(data[7:4]) < highest || data[31:16] != 0 || data[3:1] != 0) begin
+      if (!data[0] || !data[1] || int'(data[7:4]) > 3 || int'(data[7:4]) < highest || data[31:16] != 0
+          || data[3:2] != 0) begin
         report($sformatf("STATUS %h while a three-pass block runs", data));
       end
       if (int'(data[7:4]) > highest) begin
@@ -1402,6 +1867,72 @@ module bwt_engine_tb;
     launch_case("len4097", 8'h55);
     wait_idle(60000);
     expect_idle_registers("after the blocks on the new bases");
+
+    // back-to-back accesses on an idle engine: stage, read back, commit, read the result
+    staged_a = fourth_a;
+    staged_b = fourth_b;
+    committed_a = fourth_a;
+    committed_b = fourth_b;
+    bind_waiting_blocks();
+    steps = {};
+    steps.push_back(write_step(REG_SCRATCH_A_LO, fourth_a[31:0]));
+    steps.push_back(read_step(REG_SCRATCH_A_LO, fourth_a[31:0]));
+    steps.push_back(write_step(REG_SCRATCH_A_HI, {24'h0, fourth_a[39:32]}));
+    steps.push_back(write_step(REG_SCRATCH_B_LO, fourth_b[31:0]));
+    steps.push_back(read_step(REG_SCRATCH_A_HI, {24'h0, fourth_a[39:32]}));
+    steps.push_back(write_step(REG_SCRATCH_B_HI, {24'h0, fourth_b[39:32]}));
+    steps.push_back(read_step(REG_ACTIVE_A_LO, third_a[31:0]));
+    steps.push_back(read_step(REG_SCRATCH_B_LO, fourth_b[31:0]));
+    steps.push_back(write_step(REG_COMMIT, 32'h1));
+    steps.push_back(read_step(REG_STATUS, {16'h0, 8'(all_completions), 8'h02}));
+    steps.push_back(read_step(REG_ACTIVE_A_LO, fourth_a[31:0]));
+    steps.push_back(read_step(REG_ACTIVE_A_HI, {24'h0, fourth_a[39:32]}));
+    steps.push_back(read_step(REG_ACTIVE_B_LO, fourth_b[31:0]));
+    steps.push_back(read_step(REG_ACTIVE_B_HI, {24'h0, fourth_b[39:32]}));
+    steps.push_back(read_step(12'h034, 32'h0, 1'b1));
+    steps.push_back(read_step(REG_ID, ID_VALUE));
+    steps.push_back(write_step(12'h200, 32'hFFFF_FFFF, 1'b1));
+    steps.push_back(write_step(REG_ID, 32'h0));
+    steps.push_back(read_step(REG_ID, ID_VALUE));
+    steps.push_back(read_step(REG_LAST, last_completion[31:0]));
+    steps.push_back(read_step(REG_LAST_CYCLES, 32'(last_cycles)));
+    apb_sequence(steps, "back-to-back on an idle engine");
+    launch_case("len300", 8'h56);
+    wait_idle(30000);
+
+    // back-to-back accesses under a running block, whose bases stay as they were
+    launch("len4092", 8'h57, block);
+    wait_until_started(block, 20000);
+    staged_a = fifth_a;
+    staged_b = fifth_b;
+    committed_a = fifth_a;
+    committed_b = fifth_b;
+    bind_waiting_blocks();
+    steps = {};
+    steps.push_back(write_step(REG_SCRATCH_A_LO, fifth_a[31:0]));
+    steps.push_back(write_step(REG_SCRATCH_A_HI, {24'h0, fifth_a[39:32]}));
+    steps.push_back(read_step(REG_STATUS, {16'h0, 8'(all_completions), 8'h03}, 1'b0, 32'hFFFF_FF0F));
+    steps.push_back(write_step(REG_SCRATCH_B_LO, fifth_b[31:0]));
+    steps.push_back(write_step(REG_SCRATCH_B_HI, {24'h0, fifth_b[39:32]}));
+    steps.push_back(read_step(REG_SCRATCH_A_LO, fifth_a[31:0]));
+    steps.push_back(read_step(REG_SCRATCH_B_HI, {24'h0, fifth_b[39:32]}));
+    steps.push_back(read_step(REG_ACTIVE_B_LO, fourth_b[31:0]));
+    steps.push_back(write_step(REG_COMMIT, 32'h1));
+    steps.push_back(read_step(REG_ACTIVE_A_LO, fifth_a[31:0]));
+    steps.push_back(read_step(REG_ACTIVE_A_HI, {24'h0, fifth_a[39:32]}));
+    steps.push_back(read_step(REG_ACTIVE_B_LO, fifth_b[31:0]));
+    steps.push_back(read_step(REG_ACTIVE_B_HI, {24'h0, fifth_b[39:32]}));
+    steps.push_back(read_step(REG_STATUS, {16'h0, 8'(all_completions), 8'h03}, 1'b0, 32'hFFFF_FF0F));
+    steps.push_back(write_step(REG_COMMIT, 32'h0));
+    steps.push_back(read_step(12'h0FC, 32'h0, 1'b1));
+    steps.push_back(read_step(REG_ACTIVE_B_HI, {24'h0, fifth_b[39:32]}));
+    apb_sequence(steps, "back-to-back under a running block");
+    if (blocks[block].done) begin
+      report("block ended before the back-to-back accesses");
+    end
+    launch_case("len300", 8'h58);
+    wait_idle(60000);
+    expect_idle_registers("after the back-to-back accesses");
   endtask
 
   task automatic test_errors();
@@ -1462,6 +1993,10 @@ module bwt_engine_tb;
       "segments": test_segments();
       default: report($sformatf("unknown test %s", test));
     endcase
+    if (credit_sets != expected_credit_sets) begin
+      report($sformatf("initial descriptor credits seen after %0d of %0d first commits since a core reset", credit_sets,
+                       expected_credit_sets));
+    end
   endtask
 
   initial begin

@@ -34,7 +34,16 @@ module fabric_model (
   typedef struct {
     logic [511:0] line;
     longint due;
+    int epoch;
   } response_t;
+
+  typedef struct {
+    logic [39:0] addr;
+    logic [255:0] data;
+    logic [31:0] strb;
+    longint due;
+    int epoch;
+  } write_t;
 
   // memory, one entry per 32-byte beat
   logic [255:0] memory [logic [34:0]];
@@ -45,11 +54,13 @@ module fabric_model (
   int rsp_stall = 0;
   int wr_stall = 0;
   int extra_latency = 0;
+  int write_latency = 0;
   int unsigned random_state = 32'h1234_5678;
 
   // state and counters
   window_t windows [$];
   response_t responses [$];
+  write_t writes_in_flight [$];
   longint last_write_cycle [int];
   int source_reads [int];
   int scratch_reads [int];
@@ -66,9 +77,22 @@ module fabric_model (
   logic [255:0] wr_waiting_data;
   logic [31:0] wr_waiting_strb;
 
-  // the router's endpoint takes no transfer while rst_n is low
-  assign rd_req_ready = req_ready_q & rst_n;
-  assign wr_ready = wr_ready_q & rst_n;
+  // router endpoint: the epoch counts its resets, and traffic of an earlier
+  // epoch is what it accepted before the last one
+  int epoch = 0;
+  logic in_reset = 1'b0;
+  logic draining = 1'b0;
+  int stale_reads = 0;
+  int stale_writes = 0;
+  int reads_at_reset = 0;
+  int writes_at_reset = 0;
+  int dropped = 0;
+  int held_requests = 0;
+
+  // the endpoint takes no transfer while rst_n is low, nor while traffic
+  // from before its reset is still in the fabric
+  assign rd_req_ready = req_ready_q & rst_n & ~draining;
+  assign wr_ready = wr_ready_q & rst_n & ~draining;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -168,6 +192,57 @@ module fabric_model (
     return responses.size();
   endfunction
 
+  function automatic int writes_pending();
+    return writes_in_flight.size();
+  endfunction
+
+  // writes in flight
+  function automatic void apply_write(logic [39:0] addr, logic [255:0] data, logic [31:0] strb);
+    logic [255:0] value = read_beat(addr[39:5]);
+    for (int k = 0; k < 32; k++) begin
+      if (strb[k]) begin
+        value[8 * k +: 8] = data[8 * k +: 8];
+      end
+    end
+    memory[addr[39:5]] = value;
+  endfunction
+
+  function automatic void land_due_writes();
+    while (writes_in_flight.size() > 0 && writes_in_flight[0].due <= cycle) begin
+      write_t entry = writes_in_flight.pop_front();
+      apply_write(entry.addr, entry.data, entry.strb);
+      if (entry.epoch != epoch) begin
+        stale_writes--;
+      end
+    end
+  endfunction
+
+  // a read of this port goes behind every earlier write of this epoch to its line
+  function automatic void land_line(logic [39:0] addr);
+    write_t kept [$];
+    foreach (writes_in_flight[k]) begin
+      if (writes_in_flight[k].epoch == epoch && writes_in_flight[k].addr[39:6] == addr[39:6]) begin
+        apply_write(writes_in_flight[k].addr, writes_in_flight[k].data, writes_in_flight[k].strb);
+      end else begin
+        kept.push_back(writes_in_flight[k]);
+      end
+    end
+    writes_in_flight = kept;
+  endfunction
+
+  // accepted writes are visible before the queue manager acts on a completion
+  function automatic void land_writes();
+    write_t kept [$];
+    foreach (writes_in_flight[k]) begin
+      if (writes_in_flight[k].epoch == epoch) begin
+        apply_write(writes_in_flight[k].addr, writes_in_flight[k].data, writes_in_flight[k].strb);
+      end else begin
+        kept.push_back(writes_in_flight[k]);
+      end
+    end
+    writes_in_flight = kept;
+  endfunction
+
   function automatic int find_window(logic [39:0] addr, bit read);
     foreach (windows[k]) begin
       if ((windows[k].kind >= SOURCE) == read && addr >= windows[k].base && addr < windows[k].limit) begin
@@ -234,8 +309,29 @@ module fabric_model (
   endfunction
 
   always @(posedge clk) begin
+    if (!rst_n && !in_reset) begin
+      epoch++;
+      stale_reads = responses.size();
+      stale_writes = writes_in_flight.size();
+      reads_at_reset = stale_reads;
+      writes_at_reset = stale_writes;
+    end
+    in_reset <= !rst_n;
+
+    // the fabric is not reset: earlier writes land, and the endpoint drops
+    // the responses of earlier reads as they come back
+    land_due_writes();
+    while (responses.size() > 0 && responses[0].epoch != epoch && responses[0].due <= cycle) begin
+      void'(responses.pop_front());
+      stale_reads--;
+      dropped++;
+    end
+    draining <= stale_reads > 0 || stale_writes > 0;
+    if (rst_n && draining && rd_req_valid) begin
+      held_requests++;
+    end
+
     if (!rst_n) begin
-      responses.delete();
       beat_index <= 0;
       rd_rsp_valid <= 1'b0;
       req_ready_q <= 1'b0;
@@ -263,6 +359,8 @@ module fabric_model (
       if (rd_req_valid && rd_req_ready) begin
         response_t entry;
         check_read(rd_req_addr);
+        land_line(rd_req_addr);
+        entry.epoch = epoch;
         entry.line = {read_beat({rd_req_addr[39:6], 1'b1}), read_beat({rd_req_addr[39:6], 1'b0})};
         entry.due = cycle + longint'(latency);
         if (extra_latency > 0) begin
@@ -290,7 +388,8 @@ module fabric_model (
         beat_index <= next_beat;
         if (!(rd_rsp_valid && !rd_rsp_ready)) begin
           rd_rsp_valid <= 1'b0;
-          if (responses.size() > 0 && (next_beat == 1 || cycle + 1 >= responses[0].due) && !chance(rsp_stall)) begin
+          if (responses.size() > 0 && responses[0].epoch == epoch && (next_beat == 1 || cycle + 1 >= responses[0].due)
+              && !chance(rsp_stall)) begin
             rd_rsp_valid <= 1'b1;
             rd_rsp_data <= (next_beat == 1) ? responses[0].line[511:256] : responses[0].line[255:0];
           end
@@ -299,15 +398,21 @@ module fabric_model (
 
       // write
       if (wr_valid && wr_ready) begin
-        logic [255:0] value;
         check_write(wr_addr, wr_strb);
-        value = read_beat(wr_addr[39:5]);
-        for (int k = 0; k < 32; k++) begin
-          if (wr_strb[k]) begin
-            value[8 * k +: 8] = wr_data[8 * k +: 8];
+        if (write_latency == 0) begin
+          apply_write(wr_addr, wr_data, wr_strb);
+        end else begin
+          write_t entry;
+          entry.addr = wr_addr;
+          entry.data = wr_data;
+          entry.strb = wr_strb;
+          entry.due = cycle + longint'(write_latency);
+          entry.epoch = epoch;
+          if (writes_in_flight.size() > 0 && entry.due < writes_in_flight[$].due) begin
+            entry.due = writes_in_flight[$].due;
           end
+          writes_in_flight.push_back(entry);
         end
-        memory[wr_addr[39:5]] = value;
         writes++;
       end
 

@@ -22,9 +22,6 @@ module queue_manager (
   logic sending_second = 1'b0;
   int gap_percent = 0;
   bit hold = 1'b0;
-  longint reset_release = 0;
-  longint first_credit_cycle [$];
-  logic in_reset = 1'b1;
 
   // completion side
   int credit_target = 4;
@@ -35,6 +32,9 @@ module queue_manager (
   logic credit_q = 1'b0;
   longint credit_due_cycle [$];
   int credit_due_count [$];
+
+  // rst_n here is the endpoints' own, released by the testbench
+  int since_release = 0;
 
   int errors = 0;
   int unsigned random_state = 32'h0BAD_5EED;
@@ -92,11 +92,17 @@ module queue_manager (
   // still offered at the first edge of the reset, which the engine must ignore
   always @(posedge clk) begin
     if (!rst_n) begin
-      flits.delete();
+      if (desc_credit && cycle >= 4) begin
+        report("desc_credit while the link endpoint is in reset, the credit is lost");
+      end
+
+      // whole descriptors not yet sent stay queued, the rest of a half-sent one is dropped
+      if (flits_sent % 2 == 1 && flits.size() > 0) begin
+        void'(flits.pop_front());
+      end
       accepted_cycle.delete();
       completion_data.delete();
       completion_cycle.delete();
-      first_credit_cycle.delete();
       credit_due_cycle.delete();
       credit_due_count.delete();
       desc_valid <= 1'b0;
@@ -108,12 +114,9 @@ module queue_manager (
       accepted = 0;
       engine_credits = 0;
       completions = 0;
-      in_reset <= 1'b1;
+      since_release = 0;
     end else begin
-      if (in_reset) begin
-        reset_release = cycle;
-      end
-      in_reset <= 1'b0;
+      since_release++;
 
       // descriptor flits and credits
       if (desc_valid && sending_second) begin
@@ -123,15 +126,6 @@ module queue_manager (
       if (desc_credit) begin
         credits_received++;
         desc_credits++;
-        if (first_credit_cycle.size() < 4) begin
-          first_credit_cycle.push_back(cycle);
-          if (first_credit_cycle.size() == 1 && cycle - reset_release > 32) begin
-            report($sformatf("first descriptor credit %0d cycles after the reset", cycle - reset_release));
-          end
-          if (first_credit_cycle.size() > 1 && cycle != first_credit_cycle[first_credit_cycle.size() - 2] + 1) begin
-            report("initial descriptor credits not in consecutive cycles");
-          end
-        end
         if (credits_received > 4 + 2 * accepted) begin
           report($sformatf("%0d descriptor credits for %0d accepted descriptors", credits_received, accepted));
         end
@@ -172,9 +166,9 @@ module queue_manager (
         void'(credit_due_count.pop_front());
       end
 
-      // initial and later completion credits, once the engine has shown it is out of reset
+      // completion credits, the first transferred 16 cycles after the release
       credit_q <= 1'b0;
-      if (credits_received > 0 && engine_credits < credit_target && engine_credits < 15) begin
+      if (since_release >= 15 && engine_credits < credit_target && engine_credits < 15) begin
         credit_q <= 1'b1;
       end
     end
