@@ -71,7 +71,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # functional data
 # scan_en holds every scan flop on its scan input while the chains shift, so nothing reaches a D pin's state;
-# the apb tree is early against the core tree here, and its functional paths would show hold misses that cannot occur
+# the apb tree is early against the core tree here, and its functional paths would show hold misses that cannot occur.
+# The scan shift simulation (make scan-check) shifts a pattern through every chain of the placed netlist with
+# scan_en at 1 and checks every bit at scan_out, so a flop that took its D pin would fail it.
 set scan_data_pins {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
