@@ -385,6 +385,11 @@ Leaf count
 
 The leaf count L is the sizing parameter, 16 or 32. It sets the node count (L - 1), the levels and tie ports (log2 L), the crossbar's requesters (log2 L + 1) and the records per leaf (512 / L). The sixteen banks and four leaf RAMs stay at either value. L = 8 is excluded, because a 4 KB block then takes four passes (16,384 record cycles) and misses the throughput target. L = 32 keeps three passes at 4 KB, needs one pass fewer above 4 KB (three at 32 KB), and halves a leaf's buffer to two lines, so its single-leaf rate (Leaf refill) falls to 16 records in 36 cycles. L is set once after the first synthesis, to whichever value gives a cell count nearer 50,000. Interface states the pass count and run lengths for L = 16, and a change to 32 changes those sections too.
 
+RTL freeze
+----------
+
+The RTL, the north pin order and the outline were frozen at commit 7859c85, whose RTL made layouts 3 and 4 of the frozen outline (run record Layout in the frozen outline). The outline is 283.12 x 188.73 um (53,433 um2), 699 rows of 5,243 sites. A later change to any of the three needs a reason from a report, a review or a failing test, named in its commit. Since the freeze the RTL has changed twice: for the reset cases of the second review (Design review, Second review) and for the two fabric port registers that the reset path check reported. The pin order and the outline have not changed.
+
 Sign-off targets
 ----------------
 
