@@ -85,7 +85,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
 set_false_path -hold -from [all_registers -clock scan_pclk] -to $scan_data_pins
 
 # resets
-# rst_n and presetn are asynchronous and reach only the reset synchronizers; one test period bounds them
+# rst_n and presetn are asynchronous and reach only the reset synchronizers,
+# so one test period bounds their assertion
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # an asynchronous reset has no hold relation to the test clock
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -69,6 +69,7 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+set macro_buffers 0
 foreach entry $macro_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
@@ -85,8 +86,32 @@ foreach entry $macro_clocks {
       }
     }
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  if {$best eq $root} {
+    $iterm connect $best
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+    continue
+  }
+
+  # A leaf RAM's clock pin loads 25 fF, as much as 40 flops, and on a leaf net it pushed the
+  # registers' clock slew to 83 ps at TT. It gets a buffer of its own beside the leaf buffer,
+  # fed from the same net, so it keeps the registers' depth without loading their net.
+  set leaf_driver {}
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_driver [$driver getInst]
+    }
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set name "clkbuf_macro_[incr macro_buffers]"
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_R] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name from [$parent getName]"
 }
 
 # port budgets follow the tree, so the constraints are read again
