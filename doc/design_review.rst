@@ -20,12 +20,12 @@ The plan was reviewed before any design work by reviewers who had no part in it 
    * - 2
      - A core reset alone with reads in flight. The router returns the aborted block's beats first, and they load as the next block's text.
      - serious
-     - ``rst_n`` also resets the router's endpoint and the queue manager's link endpoints (integration requirement). The testbench's models reset with it.
+     - ``rst_n`` also resets the router's endpoint and the queue manager's link endpoints (integration requirement), and the endpoint drops the responses of reads accepted before the reset (second review, case 3). The testbench's endpoint models reset with it, while its fabric model keeps the traffic in flight.
      - ``core_reset``
    * - 3
      - One end of a credit link resets. Credits are counted twice, a half-sent descriptor misframes every later one, or the completion credits are lost and the engine hangs.
      - serious
-     - Same reset rule as finding 2. Initial credits are granted after each core reset.
+     - Same reset rule as finding 2. Initial credits are granted after each core reset, 16 cycles after the release and once the bases are committed (second review, cases 1 and 2).
      - ``core_reset``
    * - 4
      - A 40-bit base written in two APB writes straddles a block start and sends 32 KB of runs to a wrong address. A core reset alone leaves the core's copy different from the APB registers.

@@ -76,3 +76,33 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      - 17,041
      - 003-frozen-outline
+   * - rebuild of layout 4 on a new machine
+     - f3c3399
+     - final
+     - +85.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 17,041
+     - 004-reset-review
+   * - layout 5, reset cases of the second review
+     - 3150770
+     - final, whole sign-off run (FAIL: clocks, exceptions)
+     - +111.0 (sign-off +133.4)
+     - 0
+     - +10.2 (sign-off +10.1)
+     - 0
+     - 0
+     - 17,030
+     - 004-reset-review
+   * - layout 6, own buffer for each leaf RAM clock pin
+     - 246b059
+     - final
+     - +97.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 16,940
+     - 004-reset-review
