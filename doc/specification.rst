@@ -393,7 +393,7 @@ The RTL, the north pin order and the outline were frozen at commit 7859c85, whos
 Sign-off targets
 ----------------
 
-Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The port budgets are listed in the integration notes.
+Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The port budgets are listed in the integration notes. The measured figures are those of layout 6 at commit 246b059 and its whole sign-off run (run record Reset cases of the second review).
 
 .. list-table::
    :header-rows: 1
@@ -405,52 +405,52 @@ Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold a
    * - core clock
      - 850 MHz, setup and hold
      - signoff, mode ``func``
-     -
+     - setup +112.6 ps at SS, hold +7.1 ps at FF (+11.6 ps at SS)
    * - APB clock
      - 100 MHz
      - signoff, mode ``func``
-     -
+     - met
    * - scan shift
      - 100 MHz on eight chains
      - signoff, mode ``shift``, and the scan shift simulation through every chain
-     -
+     - setup +4,853 ps, hold +7.1 ps; every chain shifts in simulation
    * - scan chain balance
      - longest at most 10% above shortest
      - own script on the stitched netlist
-     -
+     - 2,547 to 2,549 flops
    * - control outputs after reset
      - none unknown
      - four-state reset simulation
-     -
+     - 0 unknown in 9,334 checks
    * - reset inputs
      - reach no register's data input outside the reset synchronizers
      - own script on the synthesized netlist
-     -
+     - 11 endpoints, none outside
    * - SLVT share
      - at most 28% of cells
      - own script on the final netlist
-     -
+     - 3.6%
    * - tie refetch latency
      - at most 6 cycles, every bank, no conflict
      - testbench, ``FIGURE refetch_cycles``
-     -
+     - 5 cycles on all 16 banks
    * - node compare, select and pop
      - one cycle
      - RTL structure and setup timing
-     -
+     - one cycle, setup met
    * - throughput
      - 4 KB of random tie-free text in at most 12,900 cycles, descriptor accepted to completion sent
      - testbench ``workload`` run, ``FIGURE cycles``
-     -
+     - 12,631 cycles
    * - starting utilization
      - 52%
      - own script on the placed design
-     -
+     - 52.1%
    * - static IR drop
      - at most 2% per rail
      - signoff
-     -
+     - 1.24% (7.8 mV)
    * - outline
      - 1.5 : 1, fixed at RTL freeze
      - signoff goal on die area
-     -
+     - 283.12 x 188.73 um, 1.500 : 1

@@ -98,10 +98,10 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 004-reset-review
    * - layout 6, own buffer for each leaf RAM clock pin
      - 246b059
-     - final
-     - +97.5
+     - final, whole sign-off run (SIGNOFF PASS)
+     - +97.5 (sign-off +112.6)
      - 0
-     - +7.5
+     - +7.5 (sign-off +7.1)
      - 0
      - 0
      - 16,940
