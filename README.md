@@ -77,6 +77,6 @@ It runs the sign-off command's function checks (lock, design, bench, coverage, m
 | `constraints/` | SDC by mode: functional and scan shift |
 | `flow/` | the layout flow (one Tcl script per stage), scan insertion, the pin order and the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation or equivalence tool |
-| `signoff/` | sign-off configuration, limits and the list of open items |
+| `signoff/` | sign-off configuration and the specification's limits; a list of pending items would stand here, and none is open |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the table of runs and a record of each run that decided something |
