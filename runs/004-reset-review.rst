@@ -139,5 +139,7 @@ The whole run on layout 6 (commit 246b059) took 2 hours 5 minutes at six jobs, a
 
 The own checks on layout 6: the floorplan and scan targets passed 94 checks, the scan shift simulation passed on all 8 chains (20,383 flops), the SLVT share is 3.6%, the four-state reset check passed with 0 unknown in 9,334 checks, and the reset path check passed with 11 endpoints. CI (``make ci``) passed in a fresh clone of 246b059 with an empty HOME in 22 minutes 41 seconds.
 
+The four-state reset check failed once on layout 5's RTL: judged from the rise of ``presetn``, ``apb_pslverr`` was unknown in 22 checks, because the bus interface's registers now take their reset two edges later and the check's power-up reset is only two ``pclk`` edges long. Commit fe0da39 judges the registered outputs from the fourth edge after the input rises, where the specification has the domain leave reset, keeps the gated outputs judged from the input's rise, and adds the commit that the descriptor credits now wait for. It passes with 0 unknown in 9,334 checks and fails with 95 on a copy of the RTL whose ``apb_pslverr`` has no reset.
+
 Hold at FF is the thinnest margin, 7.1 ps against 10.1 ps on layout 5: the new leaf RAM clock buffers changed the tree, and the flow's hold repair works to a 10 ps margin after global route and repairs only misses under 3 ps in the ECO. Not run on layout 6: the flow's equivalence of the routed netlist by the project's own target (sign-off's equiv check passed on it), and the timing views were regenerated but not compared with those of layout 5.
 

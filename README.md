@@ -21,14 +21,14 @@ Figures from the whole sign-off run of commit 246b059 (layout 6, run record Rese
 | APB clock | 100 MHz | met (no violation among all `func` paths) | sign-off, mode `func`, 246b059 |
 | port budgets | fabric 0.47 / 0.53 ns, links 0.59 ns, APB 4.0 ns | met | sign-off slack and clocks checks, 246b059 |
 | scan shift | 100 MHz on eight chains | setup +4,853 ps, hold +7.1 ps; 8 chains shift in simulation | sign-off, mode `shift`; scan shift simulation (`make scan-check`), 246b059 |
-| scan chain balance | longest at most 10% above shortest | 2,547 to 2,549 flops | `make targets` on layout 6's placement |
+| scan chain balance | longest at most 10% above shortest | 2,547 to 2,549 flops | `make targets` on the placement of layout 6, 246b059 (unchanged since 3150770) |
 | control outputs after reset | none unknown | 0 unknown in 9,334 checks | `make reset-x-check`, fe0da39 |
 | reset inputs | reach no register's data input | 11 endpoints, all synchronizer stages or port gates | `make reset-paths`, 3150770 netlist |
-| SLVT share | at most 28% of cells | 3.6% (4,151 of 113,789) | `make slvt`, layout 6 |
+| SLVT share | at most 28% of cells | 3.6% (4,151 of 113,789) | `make slvt` on layout 6, 246b059 |
 | tie refetch latency | at most 6 cycles, every bank | 5 cycles on all 16 banks | testbench `refetch`, sign-off bench, 246b059 |
 | node compare, select and pop | one cycle | one cycle, setup met | RTL structure and sign-off setup, 246b059 |
 | throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | testbench `workload`, sign-off bench, 246b059 |
-| starting utilization | 52% | 52.1% | floorplan report, layout 6 |
+| starting utilization | 52% | 52.1% | floorplan report of layout 6, 246b059, and `make targets` |
 | static IR drop | at most 2% per rail | 1.24% (7.8 mV) | sign-off `ir`, 246b059 |
 | outline | 1.5 : 1 | 283.12 x 188.73 um (1.500 : 1), 53,434 um2 | sign-off placement, 246b059 |
 | DRC, LVS | clean | DRC no violation on the 111 of 551 windows that sign-off drew; LVS passed | sign-off, 246b059 |
@@ -45,6 +45,7 @@ Figures from the whole sign-off run of commit 246b059 (layout 6, run record Rese
 - The router property that an accepted write is visible before a later completion (Design review, finding 16) is an integration requirement that no test here can observe.
 - The design has 97,089 cells after synthesis and 113,789 placed cells at the end, about twice the requirements' estimate of 50,000; the size limit of 100,000 cells in the specification's limits holds (sign-off size check). The L = 32 synthesis that set the leaf count was made from a scratch copy that is not kept (run record First synthesis and the leaf count).
 - The text store's byte writes use decoded loops in place of a variable part-select, to work round a simulator fault with negative part-select bases.
+- The four-state reset check judges the registered outputs from the fourth clock edge after each reset input rises, where the specification now has the domain leave reset (commit fe0da39). Judged from the input's rise, as before, `apb_pslverr` is unknown in 22 checks, in the two `pclk` cycles before the bus interface's registers take their reset after power-up. The gated ready and credit outputs are still judged from the input's rise.
 - Power is estimated from an activity run without cell delays, so glitch power is left out, and the SRAMs' power is what the specification's per-macro figures state.
 
 ## Building and testing
