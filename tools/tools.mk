@@ -1,6 +1,7 @@
 # tool commands and their recipes, included by the Makefile
 
-THREADS ?= 4
+# the layout repeats exactly only at one thread count: the signed-off layout was built at 8
+THREADS ?= 8
 SYNTH ?= gatesyn
 LAYOUT ?= laypnr -threads $(THREADS) -exit
 SIMULATE ?= poppy sim -nospecify --threads $(THREADS)
@@ -53,12 +54,12 @@ equiv: $(BUILD_DIR)/reference.v $(BUILD_DIR)/$(EQUIV_STAGE).stamp
 	  tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log
 
-# scan shift through every chain of the placed netlist
-scan-check: $(BUILD_DIR)/place.stamp
+# scan shift through every chain of the final netlist, written without fill, taps and decaps
+scan-check: $(BUILD_DIR)/finish.stamp flow/checks/logic_netlist.tcl flow/checks/scan_shift.py
 	mkdir -p $(BUILD_DIR)/scan_check
-	printf 'read_db %s\nwrite_verilog %s\n' $(realpath $(BUILD_DIR))/place.odb $(realpath $(BUILD_DIR))/scan_check/place.v > $(BUILD_DIR)/scan_check/write_netlist.tcl
-	$(LAYOUT) $(BUILD_DIR)/scan_check/write_netlist.tcl > $(BUILD_DIR)/scan_check/write_netlist.log 2>&1
-	python3 flow/checks/scan_shift.py --netlist $(BUILD_DIR)/scan_check/place.v --top $(DESIGN) \
+	DB=$(realpath $(BUILD_DIR))/final.odb OUT=$(realpath $(BUILD_DIR))/scan_check/final.v \
+	  $(LAYOUT) flow/checks/logic_netlist.tcl > $(BUILD_DIR)/scan_check/write_netlist.log 2>&1
+	python3 flow/checks/scan_shift.py --netlist $(BUILD_DIR)/scan_check/final.v --top $(DESIGN) \
 	  --models $(CELL_MODELS) --macros $(MACRO_MODELS) --simulate "$(SIMULATE) -f {files} --top {top}" --out $(BUILD_DIR)/scan_check
 
 # four-state reset check of the RTL
