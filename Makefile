@@ -123,9 +123,10 @@ ci:
 	$(MAKE) targets
 	$(MAKE) reset-paths
 
-# sign-off from a clean checkout: every stage to GDS and views, the command, then the own checks
+# sign-off from a clean checkout: every stage to GDS and views, the command, then the own checks;
+# six jobs, since eight need more than the 48 GB of this machine for the layout's checks
 signoff: gds views picture
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 --out $(BUILD_DIR)/signoff/$(DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) scan-check reset-x-check reset-paths targets slvt
 
 clean-layout:
