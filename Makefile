@@ -122,12 +122,25 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out $(BUILD_DIR)/signoff-early -j 8
 	$(MAKE) targets
 	$(MAKE) reset-paths
+	$(MAKE) prove-age
 
 # sign-off from a clean checkout: every stage to GDS and views, the command, then the own checks;
 # six jobs, since eight need more than the 48 GB of this machine for the layout's checks
 signoff: gds views picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) scan-check reset-x-check reset-paths targets slvt
+
+# proof that the tie contexts' age counter changes no output of the block (mutant 26 of the sign-off's
+# draw lies there); the negative control, whose copy lets the free age reach a step that did not wait, must fail
+.PHONY: prove-age
+prove-age: rtl/tie_port.sv rtl/bwt_pkg.sv tb/formal/age_free_miter.sv tb/formal/age_free.sby tb/formal/age_free_copy.sh
+	rm -rf $(BUILD_DIR)/formal && mkdir -p $(BUILD_DIR)/formal
+	bash tb/formal/age_free_copy.sh rtl/tie_port.sv $(BUILD_DIR)/formal/proof/tie_port_free_age.sv
+	bash tb/formal/age_free_copy.sh rtl/tie_port.sv $(BUILD_DIR)/formal/leak/tie_port_free_age.sv leak
+	sby -f --prefix $(BUILD_DIR)/formal/age_free tb/formal/age_free.sby proof leak > $(BUILD_DIR)/formal/sby.log 2>&1 || true
+	@grep -q 'DONE (PASS' $(BUILD_DIR)/formal/age_free_proof/logfile.txt || { echo "prove-age: the proof did not pass"; exit 1; }
+	@grep -q 'DONE (FAIL' $(BUILD_DIR)/formal/age_free_leak/logfile.txt || { echo "prove-age: the negative control was not caught"; exit 1; }
+	@echo "prove-age: the age counter changes no output (k-induction); the negative control fails as it must"
 
 clean-layout:
 	rm -f $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).*) $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/$(DESIGN).png
