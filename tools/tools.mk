@@ -66,3 +66,17 @@ scan-check: $(BUILD_DIR)/finish.stamp flow/checks/logic_netlist.tcl flow/checks/
 reset-x-check: $(RTL_FILES)
 	python3 flow/checks/reset_x.py --files $(RTL_FILES) --macros $(MACRO_MODELS) \
 	  --models $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v --simulate "$(SIMULATE) -f {files} --top {top}" --out $(BUILD_DIR)/reset_x_check
+
+# the leaf count's second synthesis: the same script on a copy of the RTL under build/ in which only
+# the sizes package's leaf count is changed (LEAVES=32 gives the other candidate of the plan)
+LEAVES ?= 32
+LEAVES_DIR = $(BUILD_DIR)/leaves_$(LEAVES)
+.PHONY: synth-leaves
+synth-leaves: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
+	rm -rf $(LEAVES_DIR) && mkdir -p $(LEAVES_DIR)/rtl
+	cp $(RTL_FILES) $(LEAVES_DIR)/rtl/
+	sed -i 's/^  localparam int LEAVES = 16;$$/  localparam int LEAVES = $(LEAVES);/' $(LEAVES_DIR)/rtl/bwt_pkg.sv
+	grep -q '^  localparam int LEAVES = $(LEAVES);$$' $(LEAVES_DIR)/rtl/bwt_pkg.sv || { echo "synth-leaves: leaf count not set"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(LEAVES_DIR)/synth SYNTH_NETLIST=$(LEAVES_DIR)/synth/$(DESIGN).v SYNTH_TOP=$(DESIGN) \
+	  SYNTH_FILES="$(addprefix $(LEAVES_DIR)/rtl/,$(notdir $(RTL_FILES)))" SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) \
+	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(LEAVES_DIR)/synth.log
