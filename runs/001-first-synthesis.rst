@@ -29,3 +29,8 @@ Both counts are far above the requirements' estimate of about 50,000 cells. The 
 The synthesis estimate missed the clock by 28 ps. Its worst paths were the reset-gated descriptor credit output, a level-1 to level-2 FIFO path of the merge tree and the tie port's length compare. None was a structural miss, so the RTL went to layout unchanged.
 
 Runs: RTL of commit 827a0e5 with the synthesis script of commit baa005f, and the same RTL with LEAVES = 32.
+
+Rebuilt at the frozen RTL
+-------------------------
+
+The scratch copy was replaced by ``make synth-leaves`` (``LEAVES=32``), which copies the RTL under the build folder, changes only the leaf count in the sizes package and runs the project's synthesis script. Its run on the frozen RTL of commit 52aa8d9 gave 150,875 cells, 31,482 registers, 33,463 um2 and a worst slack of -224 ps before repair (synthesis report ``build/leaves_32/synth/results.txt``), against 97,109 cells, 20,387 registers, 25,914 um2 and -241 ps at L = 16 (``build/synth/results.txt`` of the same RTL). The choice of L = 16 stands.
