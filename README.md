@@ -36,14 +36,14 @@ Figures from the whole sign-off run of commit 246b059 (layout 6, run record Rese
 
 ## Open items and known weaknesses
 
-- Mutant 26 of the sign-off's mutant check survives: bit 2 of a tie context's age counter stuck at 0 in the first tie port (`tie_port.sv`, the age update). The age only feeds the refetch latency probe, and by reading the RTL it changes only the latency of first steps that waited, which REFETCH does not report. That reading is not proved, and no test sees the mutant.
+- Mutant 26 of the sign-off's mutant check survives: bit 2 of a tie context's age counter stuck at 0 in the first tie port (`tie_port.sv`, the age update). No test can catch it, since it changes no output of the block. `make prove-age` (part of `make ci`) proves by k-induction, from reset and with every other input free, that a level-0 tie port whose waiting-context age is replaced by a free value gives the same outputs as the RTL, and the same refetch latency wherever the probe reports a step that did not wait; its negative control, which lets the free age reach new requests too, fails as it must. That the register interface keeps only the latency of steps that did not wait is read from the RTL (the refetch probes of `apb_regs.sv`), not proved. The sign-off command's own proof of equivalence did not decide in its time, so its mutant check still counts the mutant as a survivor (29 of 30 caught; the bar is 26).
 - One branch of the APB bus interface is never taken: a new access that starts while the previous acknowledge is still seen high. A probe in a copy of the testbench saw the core drop its acknowledge 2.4 to 3.5 ns after the request fell, inside one `pclk` cycle, so back-to-back transfers at the specified clocks do not reach it. This is reasoning from that probe, not a proof.
 - Five bank clock pins, each driven by its ICGx4 alone, reach 63 to 101 ps of slew at TT (an STA run of the flow's parasitics). Sign-off's clock slew item of 60 ps counts the register pins only, and the electrical check holds the macro pins to their Liberty limits; both pass.
 - Paths that touch the SRAMs rest on typical-only macro views with a 10% derate, so their timing is an estimate. The worst setup paths run into bank addresses through hold buffers that serve the SRAMs' 50 ps hold time.
 - The DRC deck of the kit ran on 111 of the die's 551 windows, which sign-off draws, and the SRAMs are black boxes in DRC and LVS.
 - The reset case of a stray old write (the router's endpoint must also hold new requests until the old writes have finished) is modelled in the testbench but cannot be told apart there, because the old reads outlast the old writes. A presetn that splits the bus interface between two edges cannot be simulated at zero delay; the reset path check and the timed paths from the synchronizers' last stage stand for it.
 - The router property that an accepted write is visible before a later completion (Design review, finding 16) is an integration requirement that no test here can observe.
-- The design has 97,089 cells after synthesis and 113,789 placed cells at the end, about twice the requirements' estimate of 50,000; the size limit of 100,000 cells in the specification's limits holds (sign-off size check). The L = 32 synthesis that set the leaf count was made from a scratch copy that is not kept (run record First synthesis and the leaf count).
+- The design has 97,089 cells after synthesis and 113,789 placed cells at the end, about twice the requirements' estimate of 50,000; the size limit of 100,000 cells in the specification's limits holds (sign-off size check). The L = 32 synthesis that set the leaf count is rebuilt by `make synth-leaves`: 150,875 cells at the frozen RTL against 97,109 at L = 16, both from the synthesis report of commit 52aa8d9 (run record First synthesis and the leaf count).
 - The text store's byte writes use decoded loops in place of a variable part-select, to work round a simulator fault with negative part-select bases.
 - The four-state reset check judges the registered outputs from the fourth clock edge after each reset input rises, where the specification now has the domain leave reset (commit fe0da39). Judged from the input's rise, as before, `apb_pslverr` is unknown in 22 checks, in the two `pclk` cycles before the bus interface's registers take their reset after power-up. The gated ready and credit outputs are still judged from the input's rise.
 - Power is estimated from an activity run without cell delays, so glitch power is left out, and the SRAMs' power is what the specification's per-macro figures state.
@@ -56,9 +56,9 @@ The test command, which CI runs from an empty build folder, is
 
 In a fresh clone of commit 246b059 with an empty HOME it passed in 23 minutes on this machine.
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence of the placed netlist with the RTL, the sign-off command's early constraint and tap checks on the placed design, the check of the placed design against the floorplan and scan targets, and the reset path check of the synthesized netlist.
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence of the placed netlist with the RTL, the sign-off command's early constraint and tap checks on the placed design, the check of the placed design against the floorplan and scan targets, the reset path check of the synthesized netlist, and the proof that the tie contexts' age counter changes no output (`make prove-age`, with SymbiYosys).
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs the sign-off command on the routed design, and then the project's own checks: the scan shift through every chain, the four-state check that no control output is unknown after reset, the check that no reset input reaches a register's data input, the floorplan and scan targets and the SLVT share. `make gds views picture` builds the hand-off views into `build/views` (GDS, LEF abstract with the north pin order, Liberty for the slow and fast corners, netlist, SPEF, SDC by mode) and the layout picture. Single stages are `make synth floorplan pdn place cts route eco finish`; a stage is redone when the content of its inputs changes.
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs the sign-off command on the routed design, and then the project's own checks: the scan shift through every chain of the final netlist, the four-state check that no control output is unknown after reset, the check that no reset input reaches a register's data input, the floorplan and scan targets and the SLVT share. `make gds views picture` builds the hand-off views into `build/views` (GDS, LEF abstract with the north pin order, Liberty for the slow and fast corners, netlist, SPEF, SDC by mode) and the layout picture. Single stages are `make synth floorplan pdn place cts route eco finish`; a stage is redone when the content of its inputs changes.
 
 `build/` is the build folder and is never committed.
 
@@ -66,7 +66,7 @@ It runs the sign-off command's function checks (lock, design, bench, coverage, m
 
 - `signoff`, the sign-off command, configured by `signoff/bwt_engine.toml` with the specification's limits in `signoff/bwt_engine.limits.toml`. Only its SIGNOFF PASS signs the block off.
 - The synthesis, layout, simulation and equivalence tools: see `tools/README.rst` for their versions and the steps each runs.
-- OpenROAD, KLayout with its Python module, Verilator, Python 3 and GNU make. The ASAP7 kit is read from the OpenROAD flow scripts' platform folder (`FLOW_HOME`), and nothing of it is copied into the project.
+- OpenROAD, KLayout with its Python module, Verilator, SymbiYosys with Yosys (read_slang) and Yices, Python 3 and GNU make. The ASAP7 kit is read from the OpenROAD flow scripts' platform folder (`FLOW_HOME`), and nothing of it is copied into the project.
 
 ## Contents
 
