@@ -131,16 +131,19 @@ signoff: gds views picture
 	$(MAKE) scan-check reset-x-check reset-paths targets slvt
 
 # proof that the tie contexts' age counter changes no output of the block (mutant 26 of the sign-off's
-# draw lies there); the negative control, whose copy lets the free age reach a step that did not wait, must fail
+# draw lies there), in two halves, the tie port and the register interface; each has a negative control that must fail
 .PHONY: prove-age
-prove-age: rtl/tie_port.sv rtl/bwt_pkg.sv tb/formal/age_free_miter.sv tb/formal/age_free.sby tb/formal/age_free_copy.sh
+prove-age: rtl/tie_port.sv rtl/bwt_pkg.sv rtl/apb_regs.sv rtl/sync_cell.sv tb/formal/age_free_miter.sv tb/formal/probe_filter_miter.sv \
+  tb/formal/age_free.sby tb/formal/age_free_copy.sh
 	rm -rf $(BUILD_DIR)/formal && mkdir -p $(BUILD_DIR)/formal
 	bash tb/formal/age_free_copy.sh rtl/tie_port.sv $(BUILD_DIR)/formal/proof/tie_port_free_age.sv
 	bash tb/formal/age_free_copy.sh rtl/tie_port.sv $(BUILD_DIR)/formal/leak/tie_port_free_age.sv leak
-	sby -f --prefix $(BUILD_DIR)/formal/age_free tb/formal/age_free.sby proof leak > $(BUILD_DIR)/formal/sby.log 2>&1 || true
+	sby -f --prefix $(BUILD_DIR)/formal/age_free tb/formal/age_free.sby proof leak regs regs_leak > $(BUILD_DIR)/formal/sby.log 2>&1 || true
 	@grep -q 'DONE (PASS' $(BUILD_DIR)/formal/age_free_proof/logfile.txt || { echo "prove-age: the proof did not pass"; exit 1; }
+	@grep -q 'DONE (PASS' $(BUILD_DIR)/formal/age_free_regs/logfile.txt || { echo "prove-age: the register proof did not pass"; exit 1; }
 	@grep -q 'DONE (FAIL' $(BUILD_DIR)/formal/age_free_leak/logfile.txt || { echo "prove-age: the negative control was not caught"; exit 1; }
-	@echo "prove-age: the age counter changes no output (k-induction); the negative control fails as it must"
+	@grep -q 'DONE (FAIL' $(BUILD_DIR)/formal/age_free_regs_leak/logfile.txt || { echo "prove-age: the register negative control was not caught"; exit 1; }
+	@echo "prove-age: the age counter changes no output (k-induction); both negative controls fail as they must"
 
 clean-layout:
 	rm -f $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).*) $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/$(DESIGN).png

@@ -123,6 +123,8 @@ module age_free_miter
     assert (!(rtl_probe_valid && !rtl_probe_waited) || rtl_probe_cycles == free_probe_cycles);
   end
 
+  // The negative controls leave the lemmas out (OUTPUTS_ONLY), so that an output is what fails.
+`ifndef OUTPUTS_ONLY
   // Lemmas that make the proof inductive: every register but the age and the latency copies
   // made from it is equal in the two, and each latency copy is equal wherever its step did not wait.
   always_comb begin
@@ -193,5 +195,6 @@ module age_free_miter
     assert (u_rtl.window_waited || u_rtl.window_age == u_free.window_age);
     assert (u_rtl.probe_waited || u_rtl.probe_cycles == u_free.probe_cycles);
   end
+`endif
 
 endmodule

@@ -36,7 +36,7 @@ Figures from the whole sign-off run of commit 246b059 (layout 6, run record Rese
 
 ## Open items and known weaknesses
 
-- Mutant 26 of the sign-off's mutant check survives: bit 2 of a tie context's age counter stuck at 0 in the first tie port (`tie_port.sv`, the age update). No test can catch it, since it changes no output of the block. `make prove-age` (part of `make ci`) proves by k-induction, from reset and with every other input free, that a level-0 tie port whose waiting-context age is replaced by a free value gives the same outputs as the RTL, and the same refetch latency wherever the probe reports a step that did not wait; its negative control, which lets the free age reach new requests too, fails as it must. That the register interface keeps only the latency of steps that did not wait is read from the RTL (the refetch probes of `apb_regs.sv`), not proved. The sign-off command's own proof of equivalence did not decide in its time, so its mutant check still counts the mutant as a survivor (29 of 30 caught; the bar is 26).
+- Mutant 26 of the sign-off's mutant check survives: bit 2 of a tie context's age counter stuck at 0 in the first tie port (`tie_port.sv`, the age update). No test can catch it, since it changes no output of the block. `make prove-age` (part of `make ci`) proves it by k-induction in two halves, from reset and with every other input free: a level-0 tie port whose waiting-context age is replaced by a free value gives the same outputs as the RTL, and the same refetch latency wherever the probe reports a step that did not wait; and the register interface gives the same outputs when the latency differs only where the probe reports a step that waited. Each half has a negative control that fails on an output, as it must. That the probe runs from the tie port straight into the register interface is read from the RTL (`merge_tree.sv`, `bwt_engine.sv`). The sign-off command's own equivalence proof did not decide within its time, so its mutant check still counts the mutant as a survivor (29 of 30 caught; the bar is 26).
 - One branch of the APB bus interface is never taken: a new access that starts while the previous acknowledge is still seen high. A probe in a copy of the testbench saw the core drop its acknowledge 2.4 to 3.5 ns after the request fell, inside one `pclk` cycle, so back-to-back transfers at the specified clocks do not reach it. This is reasoning from that probe, not a proof.
 - Five bank clock pins, each driven by its ICGx4 alone, reach 63 to 101 ps of slew at TT (an STA run of the flow's parasitics). Sign-off's clock slew item of 60 ps counts the register pins only, and the electrical check holds the macro pins to their Liberty limits; both pass.
 - Paths that touch the SRAMs rest on typical-only macro views with a 10% derate, so their timing is an estimate. The worst setup paths run into bank addresses through hold buffers that serve the SRAMs' 50 ps hold time.
