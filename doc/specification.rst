@@ -393,7 +393,7 @@ The RTL, the north pin order and the outline were frozen at commit 7859c85, whos
 Sign-off targets
 ----------------
 
-Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The port budgets are listed in the integration notes. The measured figures are those of layout 6 at commit 246b059 and its whole sign-off run (run record Reset cases of the second review).
+Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The port budgets are listed in the integration notes. The measured figures are those of layout 6 at commit 246b059 and its whole sign-off run (run record Reset cases of the second review), which ``make signoff`` repeated from a clean checkout of commit 3cac751 with the same figures (run record Rebuild from a clean checkout).
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +412,7 @@ Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold a
      - met
    * - scan shift
      - 100 MHz on eight chains
-     - signoff, mode ``shift``, and the scan shift simulation through every chain
+     - signoff, mode ``shift``, and the scan shift simulation through every chain of the final netlist
      - setup +4,853 ps, hold +7.1 ps; every chain shifts in simulation
    * - scan chain balance
      - longest at most 10% above shortest

@@ -106,3 +106,13 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      - 16,940
      - 004-reset-review
+   * - layout 6 rebuilt by ``make signoff`` from a clean checkout
+     - 3cac751
+     - final, whole sign-off run (SIGNOFF PASS, record check passed)
+     - +97.5 (sign-off +112.6)
+     - 0
+     - +7.5 (sign-off +7.1)
+     - 0
+     - 0
+     - 16,940
+     - 005-clean-rebuild

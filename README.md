@@ -6,33 +6,33 @@
 
 ## Status
 
-Signed off: the whole sign-off run of commit 246b059 on layout 6 ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), in both modes `func` and `shift`, at SS, TT and FF. The run took 2 hours 5 minutes at six jobs. Its figures are in `runs/signoff.csv`, written by the run, and its report lines in the run record Reset cases of the second review.
+Signed off: `make signoff` from a clean checkout of commit 3cac751, with an empty build folder, rebuilt layout 6 and ended in SIGNOFF PASS (29 checks passed, the record check among them, which holds the run's figures within 2% of `runs/signoff.csv`; frozen, antenna, rebuilt, levels and faults had nothing to judge), in both modes `func` and `shift`, at SS, TT and FF, and every own check that it runs after the command passed. The rebuild to GDS, hand-off views and picture took 10 minutes at eight threads, the sign-off command 2 hours at six jobs and the own checks 2 minutes. Its synthesized netlist and final DEF are bit for bit those of the first sign-off of layout 6 (commit 246b059, SIGNOFF PASS, which wrote `runs/signoff.csv`), and its GDS differs only in the date records. Report lines are in the run records Rebuild from a clean checkout and Reset cases of the second review.
 
 The RTL, the north pin order and the outline (283.12 x 188.73 um, 53,434 um2) are frozen. The freeze and the RTL changes made since, each for a reason from a review or a report, are stated in Specification, RTL freeze. Open items and known weaknesses are listed below.
 
 ## Targets
 
-Figures from the whole sign-off run of commit 246b059 (layout 6, run record Reset cases of the second review) unless a row names another source. Timing is at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV.
+Figures from `make signoff` on a clean checkout of commit 3cac751 (layout 6, run record Rebuild from a clean checkout), which equal those of the first sign-off of layout 6 at commit 246b059, unless a row names another source. Timing is at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | +112.6 ps | sign-off, mode `func`, 246b059 |
-| core clock, hold | 850 MHz at SS and FF | +7.1 ps at FF (+11.6 ps at SS) | sign-off, mode `func`, 246b059 |
-| APB clock | 100 MHz | met (no violation among all `func` paths) | sign-off, mode `func`, 246b059 |
-| port budgets | fabric 0.47 / 0.53 ns, links 0.59 ns, APB 4.0 ns | met | sign-off slack and clocks checks, 246b059 |
-| scan shift | 100 MHz on eight chains | setup +4,853 ps, hold +7.1 ps; 8 chains shift in simulation | sign-off, mode `shift`; scan shift simulation (`make scan-check`), 246b059 |
-| scan chain balance | longest at most 10% above shortest | 2,547 to 2,549 flops | `make targets` on the placement of layout 6, 246b059 (unchanged since 3150770) |
-| control outputs after reset | none unknown | 0 unknown in 9,334 checks | `make reset-x-check`, fe0da39 |
-| reset inputs | reach no register's data input | 11 endpoints, all synchronizer stages or port gates | `make reset-paths`, 3150770 netlist |
-| SLVT share | at most 28% of cells | 3.6% (4,151 of 113,789) | `make slvt` on layout 6, 246b059 |
-| tie refetch latency | at most 6 cycles, every bank | 5 cycles on all 16 banks | testbench `refetch`, sign-off bench, 246b059 |
-| node compare, select and pop | one cycle | one cycle, setup met | RTL structure and sign-off setup, 246b059 |
-| throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | testbench `workload`, sign-off bench, 246b059 |
-| starting utilization | 52% | 52.1% | floorplan report of layout 6, 246b059, and `make targets` |
-| static IR drop | at most 2% per rail | 1.24% (7.8 mV) | sign-off `ir`, 246b059 |
-| outline | 1.5 : 1 | 283.12 x 188.73 um (1.500 : 1), 53,434 um2 | sign-off placement, 246b059 |
-| DRC, LVS | clean | DRC no violation on the 111 of 551 windows that sign-off drew; LVS passed | sign-off, 246b059 |
-| cell count | about 50,000 (the requirements' estimate); 100,000 in the specification's limits | 97,089 after synthesis, 113,789 placed cells at the end | sign-off size and placement, 246b059 |
+| core clock, setup | 850 MHz (1.176 ns) at SS | +112.6 ps | sign-off, mode `func`, 3cac751 |
+| core clock, hold | 850 MHz at SS and FF | +7.1 ps at FF (+11.6 ps at SS) | sign-off, mode `func`, 3cac751 |
+| APB clock | 100 MHz | met (no violation among all `func` paths) | sign-off, mode `func`, 3cac751 |
+| port budgets | fabric 0.47 / 0.53 ns, links 0.59 ns, APB 4.0 ns | met | sign-off slack and clocks checks, 3cac751 |
+| scan shift | 100 MHz on eight chains | setup +4,853 ps, hold +7.1 ps; 8 chains shift in simulation | sign-off, mode `shift`; scan shift simulation of the final netlist (`make scan-check`), 3cac751 |
+| scan chain balance | longest at most 10% above shortest | 2,547 to 2,549 flops | `make targets` on the placement of layout 6, 3cac751 |
+| control outputs after reset | none unknown | 0 unknown in 9,334 checks | `make reset-x-check`, 3cac751 |
+| reset inputs | reach no register's data input | 11 endpoints, all synchronizer stages or port gates | `make reset-paths` on the synthesized netlist, 3cac751 |
+| SLVT share | at most 28% of cells | 3.6% (4,151 of 113,789) | `make slvt` on layout 6, 3cac751 |
+| tie refetch latency | at most 6 cycles, every bank | 5 cycles on all 16 banks | testbench `refetch`, sign-off bench, 3cac751 |
+| node compare, select and pop | one cycle | one cycle, setup met | RTL structure and sign-off setup, 3cac751 |
+| throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | testbench `workload`, sign-off bench, 3cac751 |
+| starting utilization | 52% | 52.1% | floorplan report of layout 6, 3cac751, and `make targets` |
+| static IR drop | at most 2% per rail | 1.24% (7.8 mV) | sign-off `ir`, 3cac751 |
+| outline | 1.5 : 1 | 283.12 x 188.73 um (1.500 : 1), 53,434 um2 | sign-off placement, 3cac751 |
+| DRC, LVS | clean | DRC no violation on the 111 of 551 windows that sign-off drew; LVS passed | sign-off, 3cac751 |
+| cell count | about 50,000 (the requirements' estimate); 100,000 in the specification's limits | 97,089 after synthesis, 113,789 placed cells at the end | sign-off size and placement, 3cac751 |
 
 ## Open items and known weaknesses
 
@@ -54,7 +54,7 @@ The test command, which CI runs from an empty build folder, is
 
     make ci
 
-In a fresh clone of commit 246b059 with an empty HOME it passed in 23 minutes on this machine.
+In a fresh clone of commit 6031213 with an empty HOME it passed in 24 minutes on this machine.
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence of the placed netlist with the RTL, the sign-off command's early constraint and tap checks on the placed design, the check of the placed design against the floorplan and scan targets, the reset path check of the synthesized netlist, and the proof that the tie contexts' age counter changes no output (`make prove-age`, with SymbiYosys).
 
