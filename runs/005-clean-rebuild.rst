@@ -36,7 +36,10 @@ The own checks that follow the command::
    slvt_share_pct 3.65 (4151 of 113789 cells)
    SLVT PASS
 
-The scan shift simulation thus now passes on the final netlist, with the clock tree and the ECO's hold buffers in it, where the earlier runs shifted the placed netlist only.
+The scan shift simulation thus now passes on the final netlist, with the clock tree and the ECO's hold buffers in it, where the earlier runs shifted the placed netlist only. On a copy of that final netlist in which one scan flop of the ``apb_clk`` segment (``u_apb_if.addr_q[10]``) was changed to its falling-edge twin ``SDFLx1``, it failed as it must::
+
+   ERROR: .../scan_shift_bench.sv:110: 44 scan bits wrong
+   SCAN SHIFT FAIL: the simulation did not pass (exit 1)
 
 Mutant 26
 ---------
