@@ -154,7 +154,7 @@ Hand-off views
    * - LEF abstract
      - pins in the north order, supply pins on M9
    * - Liberty
-     - one per corner, slow (SS) and fast (FF), written from the functional constraints
+     - one per corner, slow (SS) and fast (FF), each written in a session with only its own corner loaded, from a copy of the functional constraints without their ``set_driving_cell`` lines, so that the clock port's driving cell is not counted into every arc
    * - netlist
      - final netlist with the scan chains stitched
    * - SPEF
@@ -163,6 +163,8 @@ Hand-off views
      - one per mode, ``func`` and ``shift``, as in ``constraints``
 
 The SRAM timing in every view rests on the macros' typical-only views derated by 10%, so the Liberty figures for paths through an SRAM are estimates.
+
+The block's thinnest margin is hold at FF, +7.1 ps inside the block in the signed-off run (Specification, Sign-off targets). A chip-level timing run that reads the block flat, with its SPEF, can see that margin shrink where the top's clock reaches the block's ports with another slew or skew; the top's hold at the block's input ports should be judged flat, not from the Liberty view alone.
 
 Refetch latency per bank
 ------------------------
