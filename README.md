@@ -4,6 +4,8 @@
 
 ![layout](doc/layout.png)
 
+Layout 6, drawn by `make picture` at commit 246b059; the clean-checkout rebuild at commit 3cac751 drew the same picture byte for byte (run record Rebuild from a clean checkout).
+
 ## Status
 
 Signed off: `make signoff` from a clean checkout of commit 3cac751, with an empty build folder, rebuilt layout 6 and ended in SIGNOFF PASS (29 checks passed, the record check among them, which holds the run's figures within 2% of `runs/signoff.csv`; frozen, antenna, rebuilt, levels and faults had nothing to judge), in both modes `func` and `shift`, at SS, TT and FF, and every own check that it runs after the command passed. The rebuild to GDS, hand-off views and picture took 10 minutes at eight threads, the sign-off command 2 hours at six jobs and the own checks 2 minutes. Its synthesized netlist and final DEF are bit for bit those of the first sign-off of layout 6 (commit 246b059, SIGNOFF PASS, which wrote `runs/signoff.csv`), and its GDS differs only in the date records. Report lines are in the run records Rebuild from a clean checkout and Reset cases of the second review.
@@ -32,7 +34,7 @@ Figures from `make signoff` on a clean checkout of commit 3cac751 (layout 6, run
 | static IR drop | at most 2% per rail | 1.24% (7.8 mV) | sign-off `ir`, 3cac751 |
 | outline | 1.5 : 1 | 283.12 x 188.73 um (1.500 : 1), 53,434 um2 | sign-off placement, 3cac751 |
 | DRC, LVS | clean | DRC no violation on the 111 of 551 windows that sign-off drew; LVS passed | sign-off, 3cac751 |
-| cell count | about 50,000 (the requirements' estimate); 100,000 in the specification's limits | 97,089 after synthesis, 113,789 placed cells at the end | sign-off size and placement, 3cac751 |
+| cell count | about 50,000 (the requirements' estimate); 100,000 planned in the specification's limits, sign-off's bar 150,000 synthesized cells | 97,089 after synthesis (96,936 without buffers and ties, which sign-off counts), 113,789 placed cells at the end | sign-off size and placement, 3cac751 |
 
 ## Open items and known weaknesses
 
@@ -43,7 +45,7 @@ Figures from `make signoff` on a clean checkout of commit 3cac751 (layout 6, run
 - The DRC deck of the kit ran on 111 of the die's 551 windows, which sign-off draws, and the SRAMs are black boxes in DRC and LVS.
 - The reset case of a stray old write (the router's endpoint must also hold new requests until the old writes have finished) is modelled in the testbench but cannot be told apart there, because the old reads outlast the old writes. A presetn that splits the bus interface between two edges cannot be simulated at zero delay; the reset path check and the timed paths from the synchronizers' last stage stand for it.
 - The router property that an accepted write is visible before a later completion (Design review, finding 16) is an integration requirement that no test here can observe.
-- The design has 97,089 cells after synthesis and 113,789 placed cells at the end, about twice the requirements' estimate of 50,000; the size limit of 100,000 cells in the specification's limits holds (sign-off size check). The L = 32 synthesis that set the leaf count is rebuilt by `make synth-leaves`: 150,875 cells at the frozen RTL against 97,109 at L = 16, both from the synthesis report of commit 52aa8d9 (run record First synthesis and the leaf count).
+- The design has 97,089 cells after synthesis and 113,789 placed cells at the end, about twice the requirements' estimate of 50,000. Sign-off's size check counts 96,936 synthesized cells without buffers and ties, under the 100,000 planned in the specification's limits and its bar of 150,000; the placed count, with scan, clock tree and repair cells, lies above the planned 100,000. The L = 32 synthesis that set the leaf count is rebuilt by `make synth-leaves`: 150,875 cells at the frozen RTL against 97,109 at L = 16, both from the synthesis report of commit 52aa8d9 (run record First synthesis and the leaf count).
 - The text store's byte writes use decoded loops in place of a variable part-select, to work round a simulator fault with negative part-select bases.
 - The four-state reset check judges the registered outputs from the fourth clock edge after each reset input rises, where the specification now has the domain leave reset (commit fe0da39). Judged from the input's rise, as before, `apb_pslverr` is unknown in 22 checks, in the two `pclk` cycles before the bus interface's registers take their reset after power-up. The gated ready and credit outputs are still judged from the input's rise.
 - Power is estimated from an activity run without cell delays, so glitch power is left out, and the SRAMs' power is what the specification's per-macro figures state.
