@@ -74,3 +74,8 @@ max = 12900
 [[goal]]
 figure = "bench_max_refetch_cycles"
 max = 6
+
+# outline frozen with the RTL: 283.122 x 188.73 um (5,243 sites by 699 rows), 1.5 : 1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53434
