@@ -1,7 +1,7 @@
 Specification
 =============
 
-The engine computes the forward Burrows-Wheeler transform of one text block of up to 32 KB per descriptor. It loads the block into a text store of sixteen SRAM banks, sorts the block's cyclic rotations with a merge tree of L = 16 leaves, and writes the transformed bytes and the primary index back over the fabric. It is implemented flat in ASAP7 at 850 MHz with about 50,000 cells, 16 ``fakeram_256x64`` text banks and 4 ``fakeregfile_128x64`` leaf buffers. The top module ``bwt_engine`` is the only sign-off level. What the ports and registers show is specified in Interface, and this document specifies how the engine produces it.
+The engine computes the forward Burrows-Wheeler transform of one text block of up to 32 KB per descriptor. It loads the block into a text store of sixteen SRAM banks, sorts the block's cyclic rotations with a merge tree of L = 16 leaves, and writes the transformed bytes and the primary index back over the fabric. It is implemented flat in ASAP7 at 850 MHz with about 97,000 synthesized cells (Size), 16 ``fakeram_256x64`` text banks and 4 ``fakeregfile_128x64`` leaf buffers. The top module ``bwt_engine`` is the only sign-off level. What the ports and registers show is specified in Interface, and this document specifies how the engine produces it.
 
 Function and passes
 -------------------
@@ -383,7 +383,53 @@ The block has full scan on eight chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Leaf count
 ----------
 
-The leaf count L is the sizing parameter, 16 or 32. It sets the node count (L - 1), the levels and tie ports (log2 L), the crossbar's requesters (log2 L + 1) and the records per leaf (512 / L). The sixteen banks and four leaf RAMs stay at either value. L = 8 is excluded, because a 4 KB block then takes four passes (16,384 record cycles) and misses the throughput target. L = 32 keeps three passes at 4 KB, needs one pass fewer above 4 KB (three at 32 KB), and halves a leaf's buffer to two lines, so its single-leaf rate (Leaf refill) falls to 16 records in 36 cycles. L is set once after the first synthesis, to whichever value gives a cell count nearer 50,000. Interface states the pass count and run lengths for L = 16, and a change to 32 changes those sections too.
+The leaf count L is the sizing parameter, 16 or 32. It sets the node count (L - 1), the levels and tie ports (log2 L), the crossbar's requesters (log2 L + 1) and the records per leaf (512 / L). The sixteen banks and four leaf RAMs stay at either value. L = 8 is excluded, because a 4 KB block then takes four passes (16,384 record cycles) and misses the throughput target. L = 32 keeps three passes at 4 KB, needs one pass fewer above 4 KB (three at 32 KB), and halves a leaf's buffer to two lines, so its single-leaf rate (Leaf refill) falls to 16 records in 36 cycles. L is set once after the first synthesis, to whichever value gives a cell count nearer the requirements' estimate of 50,000 (Size). Interface states the pass count and run lengths for L = 16, and a change to 32 changes those sections too.
+
+Size
+----
+
+The requirements estimate about 50,000 standard cells. The block has about twice that. At L = 16 the synthesized netlist of the frozen RTL holds 97,109 cells, 20,387 of them registers (synthesis report of commit 52aa8d9, run record First synthesis and the leaf count). The specification's limits plan 100,000 cells, and sign-off's size check holds the synthesized count, without buffers and ties, to 1.5 times that.
+
+The registers set the size. The other 76,722 cells are the logic between them, 3.8 cells a register on average.
+
+.. list-table:: Registers by unit, synthesized netlist at L = 16
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Held mainly in
+   * - merge tree
+     - 7,883
+     - fifteen 4-entry output FIFOs of 66 bits, node heads, tie port contexts and pipelines
+   * - leaf prefetch
+     - 6,721
+     - 3-entry head FIFOs of 16 leaves, one 512-bit line buffer per leaf RAM
+   * - fabric port
+     - 1,772
+     - request, response and write registers at the block edge
+   * - bank crossbar
+     - 1,217
+     - registered return data after the even and odd selects
+   * - run writer
+     - 813
+     - line assembly
+   * - engine control
+     - 593
+     - pass sequencing and the committed configuration
+   * - descriptor and completion links
+     - 452
+     - flits and credits
+   * - record builder
+     - 409
+     - pass-1 record assembly
+   * - register interface and bus interface
+     - 519
+     - APB registers (385) and the bus interface (134)
+   * - reset synchronizers
+     - 8
+     - two synchronizers of four stages
+
+The combinational cells carry no unit name after flat synthesis. A hierarchical trial synthesis at the first synthesis gave the cell area by unit: merge tree 6,126 um2, leaf prefetch 5,037 um2 with its four macros, crossbar 1,323 um2 and fabric port 906 um2. Layout adds taps, port buffers, the clock tree, timing buffers and hold buffers, which the integration notes count for the signed-off layout. Other documents refer to this section for the block's size.
 
 RTL freeze
 ----------
