@@ -205,6 +205,11 @@ module bwt_engine_tb;
   int line_bytes = 64;
   int register_count = 12;
 
+  // refetch table, printed at the end with +refetch_table
+  bit refetch_table = 1'b0;
+  int refetch_worst [16] = '{default: -1};
+  string refetch_cases [16];
+
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -219,8 +224,32 @@ module bwt_engine_tb;
     end
   endfunction
 
+  function automatic void note_refetch(int bank, int latency, string cases);
+    if (latency > refetch_worst[bank]) begin
+      refetch_worst[bank] = latency;
+      refetch_cases[bank] = cases;
+    end else if (latency == refetch_worst[bank]) begin
+      refetch_cases[bank] = {refetch_cases[bank], ";", cases};
+    end
+  endfunction
+
+  // the bench may write no files, so the table goes to the log
+  function automatic void print_refetch_table();
+    $display("REFETCH TABLE bank,worst_latency,cases");
+    for (int bank = 0; bank < bank_count; bank++) begin
+      if (refetch_worst[bank] < 0) begin
+        $display("REFETCH TABLE %0d,unmeasured,", bank);
+      end else begin
+        $display("REFETCH TABLE %0d,%0d,%s", bank, refetch_worst[bank], refetch_cases[bank]);
+      end
+    end
+  endfunction
+
   task automatic finish_bench();
     int total = errors + fabric.errors + qm.errors;
+    if (refetch_table) begin
+      print_refetch_table();
+    end
     $display("checks done: %0d bench, %0d fabric and %0d link errors, %0d completions, %0d reads, %0d writes",
              errors, fabric.errors, qm.errors, all_completions, fabric.reads, fabric.writes);
     if (total == 0) begin
@@ -1127,7 +1156,7 @@ module bwt_engine_tb;
   endtask
 
   // a first step that did not wait has the pipeline's latency of exactly 5
-  task automatic read_refetch(output int worst, output int banks_set);
+  task automatic read_refetch(output int worst, output int banks_set, input string cases);
     logic [31:0] data;
     worst = 0;
     banks_set = 0;
@@ -1139,6 +1168,7 @@ module bwt_engine_tb;
       end
       if (data[31]) begin
         banks_set++;
+        note_refetch(bank, int'(data[3:0]), cases);
       end
       if (data[31] && int'(data[3:0]) > worst) begin
         worst = int'(data[3:0]);
@@ -1284,26 +1314,27 @@ module bwt_engine_tb;
     int banks;
     int worst_periodic;
     int banks_periodic;
-    read_refetch(worst, banks);
+    string short_cases = short_names[0];
+    read_refetch(worst, banks, "before any block");
     if (banks != 0) begin
       report("REFETCH flags set before any block");
     end
     launch_case("refetch", 8'h90);
     wait_idle(200000);
-    read_refetch(worst, banks);
+    read_refetch(worst, banks, "refetch");
     if (banks != 16) begin
       report($sformatf("only %0d of 16 banks report an unwaited first step", banks));
     end
     launch_case("period2", 8'h91);
     launch_case("period3", 8'h92);
     wait_idle(600000);
-    read_refetch(worst_periodic, banks_periodic);
+    read_refetch(worst_periodic, banks_periodic, "refetch+period2+period3");
     if (worst_periodic < worst || banks_periodic < banks) begin
       report("REFETCH lost a flag or a latency without a clear");
     end
     $display("FIGURE refetch_cycles %0d", worst_periodic);
     reg_write(REG_REFETCH_CLEAR, 32'h1);
-    read_refetch(worst, banks);
+    read_refetch(worst, banks, "after the clear");
     if (banks != 0 || worst != 0) begin
       report("REFETCH not cleared");
     end
@@ -1313,7 +1344,7 @@ module bwt_engine_tb;
       reg_write(REG_REFETCH_CLEAR, 32'h1);
       launch_case(levels[k], 8'h93 + k);
       wait_idle(200000);
-      read_refetch(worst, banks);
+      read_refetch(worst, banks, levels[k]);
       if (banks != 16) begin
         report($sformatf("%s: only %0d of 16 banks report an unwaited first step", levels[k], banks));
       end
@@ -1325,7 +1356,10 @@ module bwt_engine_tb;
       launch_case(short_names[k], 8'hD0 + k);
     end
     wait_idle(20000);
-    read_refetch(worst, banks);
+    for (int k = 1; k < short_names.size(); k++) begin
+      short_cases = {short_cases, "+", short_names[k]};
+    end
+    read_refetch(worst, banks, short_cases);
     if (banks != 0) begin
       report($sformatf("%0d banks report a refetch in blocks of 6 bytes or fewer", banks));
     end
@@ -1335,7 +1369,7 @@ module bwt_engine_tb;
       reg_write(REG_REFETCH_CLEAR, 32'h1);
       launch_case(fetching_names[k], 8'hD8 + k);
       wait_idle(20000);
-      read_refetch(worst, banks);
+      read_refetch(worst, banks, fetching_names[k]);
       if (banks == 0) begin
         report($sformatf("%s: no bank reports a refetch", fetching_names[k]));
       end
@@ -2003,6 +2037,7 @@ module bwt_engine_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog));
+    refetch_table = $test$plusargs("refetch_table");
     random_state ^= seed * 32'h9E37_79B9;
     if (random_state == 0) begin
       random_state = 1;
