@@ -80,3 +80,21 @@ synth-leaves: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(LEAVES_DIR)/synth SYNTH_NETLIST=$(LEAVES_DIR)/synth/$(DESIGN).v SYNTH_TOP=$(DESIGN) \
 	  SYNTH_FILES="$(addprefix $(LEAVES_DIR)/rtl/,$(notdir $(RTL_FILES)))" SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) \
 	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(LEAVES_DIR)/synth.log
+
+# refetch latency per bank from the bench's refetch test, on the RTL and on the final netlist that scan-check
+# writes, at zero delay with scan_en low
+BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+REFETCH_NETLIST ?= $(BUILD_DIR)/scan_check/final.v
+REFETCH_LIMIT ?= 6
+.PHONY: refetch-table refetch-rtl refetch-netlist
+refetch-table: refetch-rtl refetch-netlist
+
+refetch-rtl: $(RTL_FILES) $(BENCH_FILES) flow/checks/refetch_table.py
+	python3 flow/checks/refetch_table.py --files $(RTL_FILES) --bench $(BENCH_FILES) --models $(CELL_MODELS) \
+	  --macros $(MACRO_MODELS) --simulate "$(SIMULATE) -f {files} --top {top}" --out $(BUILD_DIR)/refetch/rtl \
+	  --log $(BUILD_DIR)/refetch/rtl/simulation.log --table $(BUILD_DIR)/views/refetch_rtl.csv --limit $(REFETCH_LIMIT)
+
+refetch-netlist: $(BENCH_FILES) flow/checks/refetch_table.py
+	python3 flow/checks/refetch_table.py --files $(REFETCH_NETLIST) --bench $(BENCH_FILES) --models $(CELL_MODELS) \
+	  --macros $(MACRO_MODELS) --simulate "$(SIMULATE) -f {files} --top {top}" --out $(BUILD_DIR)/refetch/netlist \
+	  --log $(BUILD_DIR)/refetch/netlist/simulation.log --table $(BUILD_DIR)/views/refetch_netlist.csv --limit $(REFETCH_LIMIT)
