@@ -171,60 +171,62 @@ Refetch latency per bank
 
 The testbench measures the latency of every bank from the REFETCH registers (Interface, Registers). A bank counts as measured only when its register shows a first step that started without waiting. The limit is in Specification, Sign-off targets.
 
-.. list-table:: Refetch latency per bank, from the testbench's refetch run at commit 00bf7ea
+``make refetch-table`` runs the testbench's ``refetch`` test on the RTL and on the final netlist, at zero delay with ``scan_en`` low, and writes one table for each to ``build/views``. It fails when a bank is unmeasured or above the limit, when the run fails, or when the table disagrees with the register reads in the log. Every bank was measured in both runs by the cases ``refetch``, ``refetch`` with ``period2`` and ``period3`` (read together), and ``refetch_level0`` to ``refetch_level3``. Bank 0 was also measured by ``period1_len7`` and ``period2_len8``.
+
+.. list-table:: Refetch latency per bank, in clock edges
    :header-rows: 1
 
    * - Bank
-     - Latency (edges)
-     - Run
+     - RTL, ``make refetch-rtl`` at commit f037d84
+     - Final netlist of layout 6, ``make refetch-netlist`` at commit f037d84
    * - 0
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 1
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 2
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 3
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 4
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 5
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 6
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 7
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 8
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 9
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 10
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 11
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 12
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 13
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 14
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
    * - 15
      - 5
-     - ``refetch``, tree levels 0 to 3
+     - 5
 
 Scan
 ----
