@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
 # a clock gate that drives a macro alone, as each bank's does, is sized up: the synthesized ICGx1 took
 # 230 ps at SS into the bank's clock pin and left the bank 150 ps behind the registers around it
 set db [ord::get_db]
+set macro_gates {}
 foreach entry $macro_clocks {
   lassign $entry iterm net
   set sinks 0
@@ -34,9 +35,29 @@ foreach entry $macro_clocks {
     set gate [$driver getInst]
     if {[regexp {^ICGx\d+_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> vt]} {
       $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_$vt]
+      lappend macro_gates [list $gate $iterm]
     }
   }
 }
+
+# The placer left five bank gates 27 to 80 um from their bank's clock pin, at the far side of the spine
+# or in the upper row, and that wire gave 63 to 101 ps of clock slew at TT. Each gate goes to the mouth
+# of its bank's pin channel, just clear of the halo, and is legalized there before the tree is built.
+set halo_dbu [expr {round($macro_halo_y * [$block getDbUnitsPerMicron])}]
+foreach entry $macro_gates {
+  lassign $entry gate iterm
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  if {$y > ([$box yMin] + [$box yMax]) / 2} {
+    set y [expr {[$box yMax] + $halo_dbu}]
+  } else {
+    set y [expr {[$box yMin] - $halo_dbu - [[$gate getMaster] getHeight]}]
+  }
+  set x [expr {int($x) - [[$gate getMaster] getWidth] / 2}]
+  $gate setLocation $x $y
+  puts "[$gate getName] to [expr {$x / 1000.0}] [expr {$y / 1000.0}], beside [[$iterm getInst] getName]"
+}
+detailed_placement
 
 set_dont_use $slvt_cells
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
