@@ -28,8 +28,10 @@ set slew_misses [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: setup [sta::format_time $setup_slack 1], hold [sta::format_time $hold_slack 1], $slew_misses slew misses"
 
-# hold under 3 ps is repaired too, since sign-off's own extraction read port paths up to 4 ps worse
-set hold_target 3e-12
+# Hold is repaired to 10 ps after global route, and detailed routing took up to 2.5 ps of it back
+# (layout 6: +7.5 ps at FF). The routed design is repaired to the same margin on its extracted wires,
+# with 1 ps more for sign-off's own extraction, which read 0.4 ps worse than the flow's.
+set hold_target 10e-12
 if {$setup_slack < 0 || $hold_slack < $hold_target || $slew_misses > 0} {
   set before [net_pins]
   global_route -start_incremental
@@ -45,7 +47,7 @@ if {$setup_slack < 0 || $hold_slack < $hold_target || $slew_misses > 0} {
     set_dont_use $slvt_cells
   }
   if {$hold_slack < $hold_target} {
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 11
   }
   detailed_placement
 
