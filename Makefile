@@ -107,6 +107,21 @@ slvt: $(BUILD_DIR)/finish.stamp flow/checks/slvt_share.tcl
 	DEF=$(BUILD_DIR)/final.def SLVT_LIMIT=$(SLVT_LIMIT) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  flow/checks/slvt_share.tcl 2>&1 | tee $(BUILD_DIR)/logs/slvt.log
 
+# clock pins of the 20 macros: slew, latency and skew against the registers they exchange data with,
+# one corner a session; the typical corner holds them to the registers' clock slew limit
+MACRO_SLEW_LIMIT ?= 60
+.PHONY: macro-clocks added-cells
+macro-clocks: $(BUILD_DIR)/finish.stamp flow/checks/macro_clocks.tcl
+	STAGE=final CORNER=SS SLEW_LIMIT_PS= REPORT=$(BUILD_DIR)/reports/macro_clocks_SS.rpt \
+	  $(LAYOUT) flow/checks/macro_clocks.tcl > $(BUILD_DIR)/logs/macro_clocks_SS.log 2>&1
+	STAGE=final CORNER=TT SLEW_LIMIT_PS=$(MACRO_SLEW_LIMIT) REPORT=$(BUILD_DIR)/reports/macro_clocks_TT.rpt \
+	  $(LAYOUT) flow/checks/macro_clocks.tcl 2>&1 | tee $(BUILD_DIR)/logs/macro_clocks_TT.log | grep -v '^\[WARNING\|^read '
+
+# cells that layout added to the synthesized netlist, by class, and hold buffers by the endpoints they serve
+added-cells: $(BUILD_DIR)/finish.stamp flow/checks/added_cells.tcl
+	STAGE=final NETLIST=$(NETLIST) REPORT=$(BUILD_DIR)/reports/added_cells.rpt \
+	  $(LAYOUT) flow/checks/added_cells.tcl 2>&1 | tee $(BUILD_DIR)/logs/added_cells.log | grep -v '^\[WARNING\|^read '
+
 # reset inputs reach only their synchronizers and the port gates, never a register's data input
 reset-paths: $(NETLIST) flow/checks/reset_paths.tcl
 	@mkdir -p $(BUILD_DIR)/logs
@@ -128,7 +143,7 @@ ci:
 # six jobs, since eight need more than the 48 GB of this machine for the layout's checks
 signoff: gds views picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 --out $(BUILD_DIR)/signoff/$(DESIGN)
-	$(MAKE) scan-check reset-x-check reset-paths targets slvt
+	$(MAKE) scan-check reset-x-check reset-paths targets slvt macro-clocks
 
 # proof that the tie contexts' age counter changes no output of the block (mutant 26 of the sign-off's
 # draw lies there), in two halves, the tie port and the register interface; each has a negative control that must fail
