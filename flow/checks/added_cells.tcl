@@ -25,6 +25,7 @@ proc cell_class {name master} {
   if {[regexp {^(clkbuf|clkload)} $name]} { return "clock tree" }
   if {[regexp {^(input|output|scan_en_port|scan_in_buffer|scan_out_buffer)} $name]} { return "port buffers" }
   if {[string match rebuffer* $name]} { return "timing buffers of placement and setup repair" }
+  if {[string match remap* $name]} { return "gates rebuilt by setup repair" }
   if {[regexp {^(load_slew|split|max_cap|max_length|wire)} $name]} { return "slew, capacitance and fanout buffers" }
   if {[string match TIE* $master]} { return "tie cells" }
   if {$name eq "scan_lockup_latch"} { return "scan lockup latch" }
