@@ -128,16 +128,38 @@ reset-paths: $(NETLIST) flow/checks/reset_paths.tcl
 	NETLIST=$(NETLIST) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/checks/reset_paths.tcl 2>&1 | tee $(BUILD_DIR)/logs/reset_paths.log
 
 # continuous integration: the sign-off command's function checks, the flow through global placement,
-# equivalence of the placed netlist, the early constraint and tap checks, and the floorplan targets
+# equivalence of the placed netlist, the early constraint and tap checks, the floorplan targets, the reset paths
+# and the age proof, in two branches side by side, each logged to its own file
 SIGNOFF ?= signoff
-ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci -j 8
+# seven jobs beside the layout's eight threads keep the two branches within the machine's 15 cores
+CI_FUNCTION_JOBS ?= 7
+CI_LOGS = $(BUILD_DIR)/logs/ci-function.log $(BUILD_DIR)/logs/ci-layout.log
+.PHONY: ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci -j $(CI_FUNCTION_JOBS)
+	$(MAKE) prove-age
+
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equiv EQUIV_STAGE=place
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.def --out $(BUILD_DIR)/signoff-early -j 8
 	$(MAKE) targets
 	$(MAKE) reset-paths
-	$(MAKE) prove-age
+
+# ci fails when either branch fails, once both have ended, and prints the end of the failed branch's log
+ci:
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "ci: function checks in $(word 1,$(CI_LOGS)), layout checks in $(word 2,$(CI_LOGS))"
+	@trap 'kill $$function $$layout 2>/dev/null; exit 1' INT TERM; \
+	  $(MAKE) --no-print-directory ci-function > $(word 1,$(CI_LOGS)) 2>&1 & function=$$!; \
+	  $(MAKE) --no-print-directory ci-layout > $(word 2,$(CI_LOGS)) 2>&1 & layout=$$!; \
+	  failed=""; \
+	  wait $$function || failed="$$failed $(word 1,$(CI_LOGS))"; \
+	  wait $$layout || failed="$$failed $(word 2,$(CI_LOGS))"; \
+	  grep -h -E '^(PASS|FAIL) |^SIGNOFF |^[A-Z ]+ PASS|^(ci-flow|prove-age): ' $(CI_LOGS); \
+	  for log in $$failed; do echo "ci: failed, the end of $$log:"; tail -n 40 $$log; done; \
+	  test -z "$$failed" && echo "ci: both branches passed"
 
 # sign-off from a clean checkout: every stage to GDS and views, the command, then the own checks;
 # six jobs, since eight need more than the 48 GB of this machine for the layout's checks
