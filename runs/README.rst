@@ -116,3 +116,13 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      - 16,940
      - 005-clean-rebuild
+   * - ``make ci`` in two branches, from an empty build folder
+     - 2956219
+     - global placement, early sign-off run (PARTIAL, as in CI)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 006-ci-time
