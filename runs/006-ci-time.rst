@@ -1,7 +1,7 @@
 CI in two branches
 ==================
 
-``make ci`` ran twice on this machine on 2026-12-21, each time from an empty build folder with an empty HOME, as ``.ci/run`` runs it. At commit 5210039, with its steps one after another, it passed in 24 minutes 26 seconds. At commit 2956219, with two branches side by side, it passed in 15 minutes 32 seconds.
+``make ci`` ran twice on this machine on 2026-12-21, each time from an empty build folder with an empty HOME, as ``.ci/run`` runs it. With its steps one after another, on commit efa0819 with the limits of commit 4ba8568, it passed in 24 minutes 26 seconds. With two branches side by side, the change of commit d26049f on the same tree, it passed in 15 minutes 32 seconds. Both runs were made on a branch that held only those changes on top of commit efa0819.
 
 Cause
 -----
@@ -11,7 +11,7 @@ The steps of ``make ci`` ran in series, although the function checks need no lay
 Fix
 ---
 
-Commit 2956219 splits ``make ci`` into two branches that run side by side. ``ci-function`` runs the sign-off command's function checks and then ``make prove-age``. ``ci-layout`` runs synthesis and the flow through global placement, the equivalence of the placed netlist, the early sign-off run, ``make targets`` and ``make reset-paths``. Before the change the steps of the two branches took 12 minutes 20 seconds and 12 minutes 3 seconds. Each branch writes its own log (``build/logs/ci-function.log`` and ``build/logs/ci-layout.log``). ``make ci`` waits for both, prints the verdict lines of each, and fails when either fails, printing the last 40 lines of the failed log.
+Commit d26049f splits ``make ci`` into two branches that run side by side. ``ci-function`` runs the sign-off command's function checks and then ``make prove-age``. ``ci-layout`` runs synthesis and the flow through global placement, the equivalence of the placed netlist, the early sign-off run, ``make targets`` and ``make reset-paths``. Before the change the steps of the two branches took 12 minutes 20 seconds and 12 minutes 3 seconds. Each branch writes its own log (``build/logs/ci-function.log`` and ``build/logs/ci-layout.log``). ``make ci`` waits for both, prints the verdict lines of each, and fails when either fails, printing the last 40 lines of the failed log.
 
 The function checks now take seven jobs (``CI_FUNCTION_JOBS``), so that with the eight threads of the layout and of the early run the two branches stay within the machine's 15 cores. The layout keeps eight threads, the count at which it repeats exactly.
 
@@ -106,4 +106,4 @@ A first attempt at commit efa0819 failed the lock check, because the locked limi
    FAIL  lock         1 of 2 items passed, 0 s
            fail files: 1 of 1 locked files are missing or changed: signoff/bwt_engine.limits.toml
 
-Commit 5210039 takes the locked file, and both runs above include it.
+Commit 4ba8568 takes the locked file, and both runs above include it.

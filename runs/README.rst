@@ -117,7 +117,7 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 16,940
      - 005-clean-rebuild
    * - ``make ci`` in two branches, from an empty build folder
-     - 2956219
+     - d26049f
      - global placement, early sign-off run (PARTIAL, as in CI)
      -
      -

@@ -56,7 +56,7 @@ The test command, which CI runs from an empty build folder, is
 
     make ci
 
-At commit 2956219, from an empty build folder with an empty HOME, it passed in 16 minutes on this machine while other jobs kept about ten of the 15 cores busy (run record CI in two branches). The function checks and the layout's checks run side by side, each logged to its own file in `build/logs`.
+With the change of commit d26049f, from an empty build folder with an empty HOME, it passed in 16 minutes on this machine while other jobs kept about ten of the 15 cores busy (run record CI in two branches). The function checks and the layout's checks run side by side, each logged to its own file in `build/logs`.
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence of the placed netlist with the RTL, the sign-off command's early constraint and tap checks on the placed design, the check of the placed design against the floorplan and scan targets, the reset path check of the synthesized netlist, and the proof that the tie contexts' age counter changes no output (`make prove-age`, with SymbiYosys).
 
