@@ -163,8 +163,10 @@ ci:
 
 # sign-off from a clean checkout: every stage to GDS and views, the command, then the own checks;
 # six jobs, since eight need more than the 48 GB of this machine for the layout's checks
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
 signoff: gds views picture
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 --out $(BUILD_DIR)/signoff/$(DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) scan-check reset-x-check reset-paths targets slvt macro-clocks
 
 # proof that the tie contexts' age counter changes no output of the block (mutant 26 of the sign-off's
