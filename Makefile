@@ -78,14 +78,40 @@ $(BUILD_DIR)/%_stage.png: $(BUILD_DIR)/%.stamp flow/layout_image.py
 	$(KLAYOUT) -zz -r flow/layout_image.py -rd def=$(BUILD_DIR)/$*.def -rd image=$@ \
 	  -rd platform=$(PLATFORM_DIR) -rd lef_dir=$(BUILD_DIR)/lef 2>&1 | grep -v 'No mapping for layer' | tee $(BUILD_DIR)/logs/picture_$*.log
 
-# hand-off views, one corner a session
+# hand-off views, one corner a session; the parasitics are extracted as sign-off extracts them,
+# and the folder may hold files that other steps add
 VIEWS := $(BUILD_DIR)/views
 views: gds
-	@mkdir -p $(VIEWS)
-	VIEW=common $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_common.log
-	VIEW=slow $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_slow.log
-	VIEW=fast $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_fast.log
+	@mkdir -p $(VIEWS) $(BUILD_DIR)/logs
+	VIEW=abstract $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_abstract.log
+	python3 flow/checks/lef_pins.py --lef $(VIEWS)/$(DESIGN).lef --macro $(DESIGN) \
+	  --order flow/$(DESIGN)/north_pins.txt 2>&1 | tee $(BUILD_DIR)/logs/lef_pins.log
+	DB=$(BUILD_DIR)/final.odb OUT=$(VIEWS)/$(DESIGN).v \
+	  $(LAYOUT) flow/checks/logic_netlist.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_netlist.log
+	DB=$(BUILD_DIR)/final.odb OUT=$(VIEWS)/$(DESIGN).scan_chains.csv CHAINS=8 \
+	  $(LAYOUT) flow/checks/scan_chains.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_scan_chains.log
+	VIEW=parasitics $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_parasitics.log
+	VIEW=constraints MODE=func $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_func.log
+	VIEW=constraints MODE=shift $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_shift.log
+	VIEW=liberty MODE=func CORNER=slow $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_func_slow.log
+	VIEW=liberty MODE=func CORNER=fast $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_func_fast.log
+	VIEW=liberty MODE=shift CORNER=slow $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_shift_slow.log
+	VIEW=liberty MODE=shift CORNER=fast $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_shift_fast.log
 	cp $(BUILD_DIR)/$(DESIGN).gds $(VIEWS)/
+
+# timing from the views alone, in each mode at SS and FF, against the sign-off run's figures
+STA ?= sta
+VIEW_TIMING_TOLERANCE ?= 2.0
+.PHONY: view-timing
+view-timing:
+	rm -rf $(BUILD_DIR)/view_timing && mkdir -p $(BUILD_DIR)/view_timing
+	for mode in func shift; do for corner in SS FF; do \
+	  VIEWS=$(VIEWS) MODE=$$mode CORNER=$$corner OUT=$(BUILD_DIR)/view_timing/$$mode.$$corner.txt \
+	    $(STA) -exit -no_init -no_splash -threads $(THREADS) flow/checks/view_timing.tcl > $(BUILD_DIR)/view_timing/$$mode.$$corner.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/view_timing/$$mode.$$corner.log; exit 1; }; \
+	done; done
+	python3 flow/checks/view_timing.py --results $(BUILD_DIR)/view_timing --signoff $(BUILD_DIR)/signoff/$(DESIGN)/report.json \
+	  --flow $(BUILD_DIR)/reports/final.rpt --tolerance $(VIEW_TIMING_TOLERANCE) 2>&1 | tee $(BUILD_DIR)/logs/view_timing.log
 
 # continuous integration: the flow through global placement, which stops on an unconstrained endpoint,
 # an illegal macro or an unconnected supply; a constraint that matches nothing is caught here
