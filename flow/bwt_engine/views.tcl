@@ -42,8 +42,8 @@ switch $::env(VIEW) {
     set written [file join $work_dir $design.$mode.sdc]
     write_sdc -digits 4 $written
 
-    # the flow's library names are left out, so that the file reads with the kit's Liberty of either
-    # corner; a derate on a library cell that matches nothing would become a global derate
+    # library names are left out, because a driving cell named in the slow library stops a session
+    # at FF, and the flow's renamed copies of the macro views exist in no other session
     set in [open $written]
     set lines [split [read $in] \n]
     close $in
