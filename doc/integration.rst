@@ -142,29 +142,97 @@ The north pins follow the router's pin order, with read response data and write 
 Hand-off views
 --------------
 
-``make views`` builds the views from a clean checkout into ``build/views``, one corner at a time.
+``make views`` builds the views from the final layout into ``build/views``, after the layout stages, and ``make view-timing`` times the block from them alone. The target writes and replaces its own files and removes no other file from the folder. Each Liberty view is written in a session that holds only its own corner. The corners are named as sign-off names them, SS for the slow and FF for the fast.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Notes
+     - File
+     - Corner
+     - Mode
+     - How it is built
    * - GDS
-     - standard cells merged, with the SRAM macros left as references, because the kit's macro views hold no layout
+     - ``bwt_engine.gds``
+     - 
+     - 
+     - The flow's GDS, with the standard cells merged and the SRAM macros left as references, because the kit's macro views hold no layout.
    * - LEF abstract
-     - pins in the north order, supply pins on M9
+     - ``bwt_engine.lef``
+     - 
+     - 
+     - Written from the final database with every occupied layer blocked. Supply pins are on M9. ``make views`` stops unless the north-edge pins, read from west to east, are exactly those of ``flow/bwt_engine/north_pins.txt``.
    * - Liberty
-     - one per corner, slow (SS) and fast (FF), each written in a session with only its own corner loaded, from a copy of the functional constraints without their ``set_driving_cell`` lines, so that the clock port's driving cell is not counted into every arc
-   * - netlist
-     - final netlist with the scan chains stitched
+     - ``bwt_engine.func.SS.lib``, ``bwt_engine.func.FF.lib``
+     - SS, FF
+     - ``func``
+     - Timing model of the block, with the view SPEF, from a copy of the constraints without their ``set_driving_cell`` lines, so that the driving cell is not counted into every arc.
+   * - Liberty
+     - ``bwt_engine.shift.SS.lib``, ``bwt_engine.shift.FF.lib``
+     - SS, FF
+     - ``shift``
+     - As for ``func``, from the shift constraints.
+   * - netlist for simulation and equivalence
+     - ``bwt_engine.v``
+     - 
+     - 
+     - Final netlist with the scan chains stitched, without fill, tap and decap cells. It is the netlist of the scan shift check.
+   * - netlist for LVS
+     - ``bwt_engine.lvs.v``
+     - 
+     - 
+     - Final netlist as laid out, with every cell and the supply connections.
    * - SPEF
-     - parasitics of the routed block
+     - ``bwt_engine.SS.spef``, ``bwt_engine.FF.spef``
+     - SS, FF
+     - 
+     - Extracted from the final DEF as sign-off extracts it, with the kit's rules and the kit's via resistances.
    * - SDC
-     - one per mode, ``func`` and ``shift``, as in ``constraints``
+     - ``bwt_engine.func.sdc``, ``bwt_engine.shift.sdc``
+     - SS and FF
+     - ``func``, ``shift``
+     - The constraints of ``constraints/`` read on the final database with propagated clocks and written out, so that they need no script of the sign-off command.
+   * - scan chains
+     - ``bwt_engine.scan_chains.csv``
+     - 
+     - ``shift``
+     - Traced on the final database from each ``scan_in`` port to its ``scan_out`` port, through buffers and inverters.
 
-The SRAM timing in every view rests on the macros' typical-only views derated by 10%, so the Liberty figures for paths through an SRAM are estimates.
+The kit's extraction rules hold a single model, so there is no separate maximum and minimum RC. Sign-off extracts the layout once and times SS, TT and FF with the same parasitics, and the two SPEF files are that one extraction under each corner's name.
 
-The block's thinnest margin is hold at FF, +7.1 ps inside the block in the signed-off run (Specification, Sign-off targets). A chip-level timing run that reads the block flat, with its SPEF, can see that margin shrink where the top's clock reaches the block's ports with another slew or skew; the top's hold at the block's input ports should be judged flat, not from the Liberty view alone.
+The SDC files give every port delay as a number of ps counted from the clock pin of one register (``-reference_pin``), the register whose clock arrival lies nearest the mean arrival of its clock at both corners. At the chip level the budgets thus follow the block's own clock tree. Library names are left out of the files, so that each reads with the Liberty of either corner.
+
+The two Liberty modes have the same arcs. They differ only in a few tables of the clock pin ``clk`` and, at FF, in one hold table of ``scan_in[1]``, by at most 2.6 ps. In shift mode the chip times ``scan_in`` and ``scan_out`` with them against the test clock on ``clk`` and ``pclk``. ``scan_en`` has no arc in either view, because both modes hold it constant. Timed from the views at SS with its case analysis removed, it reaches the scan flops' SE pins 0.08 to 1.68 ns after the port, and the chip must allow for that when ``scan_en`` changes between shift and capture.
+
+The kit's clock gates (``ICGx*``) carry a condition on their output arc under which OpenSTA passes no rising edge once ``scan_en`` holds the gates open. With the kit's Liberty unchanged, a shift-mode run of OpenSTA leaves about half the block's registers untimed. Sign-off and ``make view-timing`` read a copy of the sequential cells' Liberty without that condition, and a chip-level shift-mode run must do the same.
+
+Timed from the views alone, in sessions that read only the logic netlist, the kit's and the macros' Liberty, the view SPEF and the view SDC, the block gives the sign-off figures of layout 6 to within 0.2 ps in both modes at SS and FF (run record Hand-off views).
+
+.. list-table:: Columns of ``bwt_engine.scan_chains.csv``
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``chain``, ``scan_in``, ``scan_out``
+     - chain number and its two ports
+   * - ``length``
+     - scan flops in the chain, which is the number of shift cycles
+   * - ``position``
+     - shift cycle of the cell, counted from 1 next to ``scan_in``. The lockup latch shares the position of the flop before it.
+   * - ``kind``
+     - ``flop``, ``lockup latch``, or ``port`` for the last row of each chain, which stands for ``scan_out``
+   * - ``instance``, ``cell``
+     - instance name as in the netlist and timing reports, and its library cell
+   * - ``clock``
+     - clock port of the cell, ``clk`` or ``pclk``
+   * - ``inverted``
+     - 1 where the cell holds the complement of the bit shifted in at ``scan_in``. On the port row it states whether ``scan_out`` shows the complement.
+
+The chains of layout 6 hold 2,547 to 2,549 flops, 20,383 in all. Chain 0 begins with the 136 flops of the APB domain, and the lockup latch ``scan_lockup_latch`` follows its 136th position.
+
+Paths that start or end at one of the 20 SRAM macros rest on the macros' typical-only Liberty with the 10% derate of the constraints, at SS and at FF alike, so their timing from the netlist, SPEF and SDC is an estimate. Among them is the second worst setup path at SS, into the address of text bank 5 (+112.9 ps in sign-off). Every port is registered at the block edge and no port arc passes a macro, so the Liberty views do not rest on the macros' views.
+
+The block's thinnest margin is hold at FF, +7.1 ps inside the block in the signed-off run (Specification, Sign-off targets). A chip-level timing run that reads the block flat, with its SPEF, can see that margin shrink where the top's clock reaches the block's ports with another slew or skew. The top's hold at the block's input ports should be judged flat, not from the Liberty view alone.
 
 Refetch latency per bank
 ------------------------

@@ -60,7 +60,7 @@ With the change of commit d26049f, from an empty build folder with an empty HOME
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence of the placed netlist with the RTL, the sign-off command's early constraint and tap checks on the placed design, the check of the placed design against the floorplan and scan targets, the reset path check of the synthesized netlist, and the proof that the tie contexts' age counter changes no output (`make prove-age`, with SymbiYosys).
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs the sign-off command on the routed design, and then the project's own checks: the scan shift through every chain of the final netlist, the four-state check that no control output is unknown after reset, the check that no reset input reaches a register's data input, the floorplan and scan targets and the SLVT share. `make gds views picture` builds the hand-off views into `build/views` (GDS, LEF abstract with the north pin order, Liberty for the slow and fast corners, netlist, SPEF, SDC by mode) and the layout picture. Single stages are `make synth floorplan pdn place cts route eco finish`; a stage is redone when the content of its inputs changes.
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs the sign-off command on the routed design, and then the project's own checks: the scan shift through every chain of the final netlist, the four-state check that no control output is unknown after reset, the check that no reset input reaches a register's data input, the floorplan and scan targets and the SLVT share. `make gds views picture` builds the hand-off views into `build/views` (GDS, LEF abstract with its north pin order checked, Liberty by mode at SS and FF, netlists for simulation and for LVS, SPEF by corner, SDC by mode, the scan chain list) and the layout picture, and `make view-timing` times the block from those views alone against the sign-off run's figures. Single stages are `make synth floorplan pdn place cts route eco finish`; a stage is redone when the content of its inputs changes.
 
 `build/` is the build folder and is never committed.
 
