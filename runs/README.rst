@@ -126,3 +126,13 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      -
      -
      - 006-ci-time
+   * - hand-off views of layout 6, timed from the views alone
+     - 1b25081
+     - views
+     - +112.6 (sign-off +112.6)
+     - 0
+     - +7.1 (sign-off +7.1)
+     -
+     -
+     - 16,940
+     - 007-handoff-views
