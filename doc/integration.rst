@@ -245,8 +245,8 @@ The testbench measures the latency of every bank from the REFETCH registers (Int
    :header-rows: 1
 
    * - Bank
-     - RTL, ``make refetch-rtl`` at commit f037d84
-     - Final netlist of layout 6, ``make refetch-netlist`` at commit f037d84
+     - RTL, ``make refetch-rtl`` at commit 2d904a9
+     - Final netlist of layout 6, ``make refetch-netlist`` at commit 2d904a9
    * - 0
      - 5
      - 5

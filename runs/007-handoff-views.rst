@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-``make views`` now builds every view that chip integration takes from the block, and ``make view-timing`` times the block from those views alone (commit 1b25081). Both ran at commit a713b7b in this clone on the build of layout 6, whose layout stages were not redone because their inputs are unchanged. At four threads ``make views`` took 4 minutes 25 seconds and ``make view-timing`` 9 minutes 58 seconds.
+``make views`` now builds every view that chip integration takes from the block, and ``make view-timing`` times the block from those views alone (commit 8008b3f). Both ran on the build of layout 6, on a branch that held the views changes (commits 8008b3f and f8abe88) on top of commit efa0819, whose layout stages were not redone because their inputs are unchanged. At four threads ``make views`` took 4 minutes 25 seconds and ``make view-timing`` 9 minutes 58 seconds.
 
 .. list-table:: Views in ``build/views``
    :header-rows: 1

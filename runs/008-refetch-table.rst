@@ -1,7 +1,7 @@
 Refetch latency per bank on the RTL and the final netlist
 =========================================================
 
-``make refetch-table THREADS=4`` ran at commit f037d84. It runs the testbench's ``refetch`` test with ``+refetch_table`` twice, on the RTL and on the final netlist of layout 6, and checks the table that each run prints. The netlist is the one the scan check writes from the final database, without fill, taps and decaps (SHA-256 0170313414f3d08ba9a74f1314283c2178eeb2d0c57f24ef8d0907d3a1b4d8d5). It was copied into the build folder, so no layout stage ran. Both runs are zero delay, with ``scan_en`` held low by the testbench and the kit's RVT cell models, wrappers for the LVT and SLVT names, and the project's SRAM models.
+``make refetch-table THREADS=4`` ran on a branch that held the testbench and check changes (commits ff97524 to 2d904a9) on top of commit efa0819. It runs the testbench's ``refetch`` test with ``+refetch_table`` twice, on the RTL and on the final netlist of layout 6, and checks the table that each run prints. The netlist is the one the scan check writes from the final database, without fill, taps and decaps (SHA-256 0170313414f3d08ba9a74f1314283c2178eeb2d0c57f24ef8d0907d3a1b4d8d5). It was copied into the build folder, so no layout stage ran. Both runs are zero delay, with ``scan_en`` held low by the testbench and the kit's RVT cell models, wrappers for the LVT and SLVT names, and the project's SRAM models.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +34,8 @@ The whole target took 28.5 s, so the case list was not shortened. The two simula
 
    * - Figure
      - Before (RTL, commit 00bf7ea)
-     - RTL, f037d84
-     - Final netlist, f037d84
+     - RTL, 2d904a9
+     - Final netlist, 2d904a9
    * - Banks measured
      - 16
      - 16

@@ -127,7 +127,7 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      -
      - 006-ci-time
    * - hand-off views of layout 6, timed from the views alone
-     - 1b25081
+     - 8008b3f
      - views
      - +112.6 (sign-off +112.6)
      - 0
