@@ -98,6 +98,7 @@ views: gds
 	VIEW=liberty MODE=shift CORNER=slow $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_shift_slow.log
 	VIEW=liberty MODE=shift CORNER=fast $(LAYOUT) flow/$(DESIGN)/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_shift_fast.log
 	cp $(BUILD_DIR)/$(DESIGN).gds $(VIEWS)/
+	$(MAKE) refetch-table REFETCH_NETLIST=$(VIEWS)/$(DESIGN).v
 
 # timing from the views alone, in each mode at SS and FF, against the sign-off run's figures
 STA ?= sta
@@ -193,7 +194,7 @@ ci:
 SIGNOFF_FLAGS ?=
 signoff: gds views picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
-	$(MAKE) scan-check reset-x-check reset-paths targets slvt macro-clocks
+	$(MAKE) scan-check reset-x-check reset-paths targets slvt macro-clocks view-timing
 
 # proof that the tie contexts' age counter changes no output of the block (mutant 26 of the sign-off's
 # draw lies there), in two halves, the tie port and the register interface; each has a negative control that must fail
