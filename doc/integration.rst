@@ -301,27 +301,27 @@ Scan
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``. In shift mode ``scan_en`` is 1, and the chip drives ``clk`` and ``pclk`` from one 100 MHz test clock. A chain may invert the shifted data (Interface, Scan). Chain 0 begins with the APB domain's registers, joined to the core's by a lockup latch.
 
-.. list-table:: Scan chains of the placed design at commit 193b0ab (own floorplan and scan target check)
+.. list-table:: Scan chains of layout 7, traced on the final database by ``make views`` (``bwt_engine.scan_chains.csv``)
    :header-rows: 1
 
    * - Chain
      - Scan flops
    * - 0
-     - 2,547
+     - 2,548
    * - 1
-     - 2,547
+     - 2,548
    * - 2
-     - 2,547
+     - 2,549
    * - 3
      - 2,547
    * - 4
-     - 2,547
+     - 2,548
    * - 5
-     - 2,546
+     - 2,548
    * - 6
-     - 2,546
+     - 2,548
    * - 7
-     - 2,546
+     - 2,547
 
 Power
 -----

@@ -51,4 +51,4 @@ The reports give only the count of windows, not their places. ``flow/checks/drc_
 
    together: 314 distinct windows, 28874 um2 of 53434 um2 (54.0% of the die)
 
-The other 46% of the die, 237 windows, was not drawn in any of the five runs, and no DRC result stands for it. There was no marker to fix. The four extra draws ran beside the whole sign-off run, two jobs each.
+The other 46% of the die was not drawn in any of the five runs, and no DRC result stands for it. There was no marker to fix. The four extra draws ran beside the whole sign-off run, two jobs each.
