@@ -206,7 +206,7 @@ The two Liberty modes have the same arcs. They differ only in a few tables of th
 
 The kit's clock gates (``ICGx*``) carry a condition on their output arc under which OpenSTA passes no rising edge once ``scan_en`` holds the gates open. With the kit's Liberty unchanged, a shift-mode run of OpenSTA leaves about half the block's registers untimed. Sign-off and ``make view-timing`` read a copy of the sequential cells' Liberty without that condition, and a chip-level shift-mode run must do the same.
 
-Timed from the views alone, in sessions that read only the logic netlist, the kit's and the macros' Liberty, the view SPEF and the view SDC, the block gives the sign-off figures of layout 6 to within 0.2 ps in both modes at SS and FF (run record Hand-off views).
+Timed from the views alone, in sessions that read only the logic netlist, the kit's and the macros' Liberty, the view SPEF and the view SDC, the block gives the sign-off figures of layout 7 to within 0.4 ps in both modes at SS and FF (``make view-timing`` at commit 380da53 against the whole sign-off run at commit 0024e2c; run record Hand-off views gives the method).
 
 .. list-table:: Columns of ``bwt_engine.scan_chains.csv``
    :header-rows: 1
@@ -228,11 +228,11 @@ Timed from the views alone, in sessions that read only the logic netlist, the ki
    * - ``inverted``
      - 1 where the cell holds the complement of the bit shifted in at ``scan_in``. On the port row it states whether ``scan_out`` shows the complement.
 
-The chains of layout 6 hold 2,547 to 2,549 flops, 20,383 in all. Chain 0 begins with the 136 flops of the APB domain, and the lockup latch ``scan_lockup_latch`` follows its 136th position.
+The chains of layout 7 hold 2,547 to 2,549 flops, 20,383 in all. Chain 0 begins with the 136 flops of the APB domain, and the lockup latch ``scan_lockup_latch`` follows its 136th position.
 
-Paths that start or end at one of the 20 SRAM macros rest on the macros' typical-only Liberty with the 10% derate of the constraints, at SS and at FF alike, so their timing from the netlist, SPEF and SDC is an estimate. Among them is the second worst setup path at SS, into the address of text bank 5 (+112.9 ps in sign-off). Every port is registered at the block edge and no port arc passes a macro, so the Liberty views do not rest on the macros' views.
+Paths that start or end at one of the 20 SRAM macros rest on the macros' typical-only Liberty with the 10% derate of the constraints, at SS and at FF alike, so their timing from the netlist, SPEF and SDC is an estimate. Among them is the worst setup path at SS, into the address of text bank 7 (+108.9 ps in sign-off). Every port is registered at the block edge and no port arc passes a macro, so the Liberty views do not rest on the macros' views.
 
-The block's thinnest margin is hold at FF, +7.1 ps inside the block in the signed-off run (Specification, Sign-off targets). A chip-level timing run that reads the block flat, with its SPEF, can see that margin shrink where the top's clock reaches the block's ports with another slew or skew. The top's hold at the block's input ports should be judged flat, not from the Liberty view alone.
+The block's thinnest margin is hold at FF, +13.1 ps inside the block in the signed-off run of layout 7, in both modes (Specification, Sign-off targets). The layout flow repairs hold to 10 ps after global route and again, on the extracted wires of the routed design, in its ECO stage, so the 10 ps hold uncertainty of the constraints comes on top of that margin. A chip-level timing run that reads the block flat, with its SPEF, can still see the margin shrink by a few ps where the top's clock reaches the block's ports with another slew or skew, so the top's hold at the block's input ports should be judged flat, not from the Liberty view alone.
 
 Refetch latency per bank
 ------------------------
@@ -245,8 +245,8 @@ The testbench measures the latency of every bank from the REFETCH registers (Int
    :header-rows: 1
 
    * - Bank
-     - RTL, ``make refetch-rtl`` at commit 2d904a9
-     - Final netlist of layout 6, ``make refetch-netlist`` at commit 2d904a9
+     - RTL, ``make refetch-rtl`` in ``make views`` at commit 380da53
+     - Final netlist of layout 7, ``make refetch-netlist`` in ``make views`` at commit 380da53
    * - 0
      - 5
      - 5

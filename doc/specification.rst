@@ -439,7 +439,7 @@ The RTL, the north pin order and the outline were frozen at commit 7859c85, whos
 Sign-off targets
 ----------------
 
-Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The port budgets are listed in the integration notes. The measured figures are those of layout 6 at commit 246b059 and its whole sign-off run (run record Reset cases of the second review), which ``make signoff`` repeated from a clean checkout of commit 3cac751 with the same figures (run record Rebuild from a clean checkout).
+Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The port budgets are listed in the integration notes. The measured figures are those of layout 7 and its whole sign-off run at commit 0024e2c (run record Macro clock slew and hold margin, layout 7).
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +451,7 @@ Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold a
    * - core clock
      - 850 MHz, setup and hold
      - signoff, mode ``func``
-     - setup +112.6 ps at SS, hold +7.1 ps at FF (+11.6 ps at SS)
+     - setup +108.9 ps at SS, hold +13.1 ps at FF (+34.1 ps at SS)
    * - APB clock
      - 100 MHz
      - signoff, mode ``func``
@@ -459,7 +459,7 @@ Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold a
    * - scan shift
      - 100 MHz on eight chains
      - signoff, mode ``shift``, and the scan shift simulation through every chain of the final netlist
-     - setup +4,853 ps, hold +7.1 ps; every chain shifts in simulation
+     - setup +4,854 ps, hold +13.1 ps; every chain shifts in simulation
    * - scan chain balance
      - longest at most 10% above shortest
      - own script on the stitched netlist
@@ -475,7 +475,7 @@ Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold a
    * - SLVT share
      - at most 28% of cells
      - own script on the final netlist
-     - 3.6%
+     - 3.9%
    * - tie refetch latency
      - at most 6 cycles, every bank, no conflict
      - testbench, ``FIGURE refetch_cycles``

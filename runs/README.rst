@@ -136,3 +136,23 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      -
      - 16,940
      - 007-handoff-views
+   * - layout 7, bank clock gates at their pin channels, ECO hold repair to the flow's margin
+     - 0024e2c
+     - final, whole sign-off run (SIGNOFF PASS, record written)
+     - +94.2 (sign-off +108.9)
+     - 0
+     - +13.5 (sign-off +13.1)
+     - 0
+     - 0
+     - 17,150
+     - 009-macro-clocks-and-hold
+   * - layout 7, four more DRC draws (seeds 1 to 4)
+     - 0024e2c
+     - drc only (PARTIAL, each PASS)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 010-drc-draws
