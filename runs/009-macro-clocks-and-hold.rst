@@ -367,4 +367,15 @@ Sign-off's timing on layout 7 (``--only slack,electrical``, both passed)::
 
 with setup +108.9 ps at SS in mode func (+112.6 on layout 6), hold +13.1 ps at FF and +34.1 ps at SS in both modes, and shift setup +4,854 ps. Cell area in the flow's report rose from 16,940 to 17,150 um2 (1.2%), most of it in hold buffers.
 
-What was not checked here: the clock slew item of sign-off (the run was stopped to start the whole sign-off of layout 7), and the macro clock pins' slew at FF.
+The whole sign-off run of layout 7 at commit 0024e2c then passed, and wrote the figures to ``runs/signoff.csv``::
+
+   PASS  clocks       16 of 16 items passed, 7584 s
+   PASS  slack        42 of 42 items passed, 2856 s
+   PASS  drc          3 of 3 items passed, 5793 s
+   PASS  lvs          7 of 7 items passed, 1685 s
+   figures: ... cell_area_um2=16984 wire_length_um=1.0977e+06 power_mw=79.792 period_ns=1.176 setup_slack_ns=0.10892 hold_slack_ns=0.013096 ...
+   SIGNOFF PASS bwt_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its clocks check read the registers' clock slew at 27.8 ps at TT, under the 60 ps limit, and the port registers' skew at most 13.3 ps. The own checks that ``make signoff`` runs after the command passed on the same layout: scan shift on all 8 chains (2,547 to 2,549 flops), 0 unknown in 9,334 reset checks, 11 reset endpoints, 94 floorplan and scan targets, SLVT 3.9% (4,528 of 116,523 cells), the macro clock pins, and the timing from the views within 0.4 ps of sign-off.
+
+The macro clock pins' slew at FF was not reported.
