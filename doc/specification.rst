@@ -373,7 +373,7 @@ Clock tree
      - ``tree_active`` or reset
      - the level's nodes and FIFOs
 
-Every gate is a ``clock_gate`` with its test enable on ``scan_en``. A bank gate's enable is the crossbar's grant of the same cycle, so the gate is placed at the mouth of its bank's channel. Its output net stays short and its clock arrives close to the sinks' time, which keeps the enable's setup requirement near a flop's. The SRAM's clock pin sits in the channel on M4. The leaf RAMs' clocks are not gated.
+Every gate is a ``clock_gate`` with its test enable on ``scan_en``. A bank gate's enable is the crossbar's grant of the same cycle. The clock tree script sizes each bank gate to ICGx4 and places it at the mouth of its bank's channel before the tree is built, so its output net to the SRAM's clock pin, which sits in the channel on M4, is about 3 um long and the pin's clock slew stays near 50 ps at TT. The tree balances the gate's clock input with the flops, so the bank is clocked one gate delay after its registers (74 to 101 ps at SS on layout 7). The leaf RAMs' clocks are not gated, and each leaf RAM's clock pin has a BUFx12 of its own beside it, fed from the nearest leaf net of the tree.
 
 Scan
 ----
