@@ -206,7 +206,7 @@ The two Liberty modes have the same arcs. They differ only in a few tables of th
 
 The kit's clock gates (``ICGx*``) carry a condition on their output arc under which OpenSTA passes no rising edge once ``scan_en`` holds the gates open. With the kit's Liberty unchanged, a shift-mode run of OpenSTA leaves about half the block's registers untimed. Sign-off and ``make view-timing`` read a copy of the sequential cells' Liberty without that condition, and a chip-level shift-mode run must do the same.
 
-Timed from the views alone, in sessions that read only the logic netlist, the kit's and the macros' Liberty, the view SPEF and the view SDC, the block gives the sign-off figures of layout 7 to within 0.4 ps in both modes at SS and FF (``make view-timing`` at commit 380da53 against the whole sign-off run at commit 0024e2c; run record Hand-off views gives the method).
+Timed from the views alone, in sessions that read only the logic netlist, the kit's and the macros' Liberty, the view SPEF and the view SDC, the block gives the sign-off figures of layout 7 to within 0.4 ps in both modes at SS and FF (``make view-timing`` in the release run at commit b7057e4; run record Hand-off views gives the method).
 
 .. list-table:: Columns of ``bwt_engine.scan_chains.csv``
    :header-rows: 1
@@ -245,8 +245,8 @@ The testbench measures the latency of every bank from the REFETCH registers (Int
    :header-rows: 1
 
    * - Bank
-     - RTL, ``make refetch-rtl`` in ``make views`` at commit 380da53
-     - Final netlist of layout 7, ``make refetch-netlist`` in ``make views`` at commit 380da53
+     - RTL, ``make refetch-rtl`` in ``make views`` of the release run at commit b7057e4
+     - Final netlist of layout 7, ``make refetch-netlist`` in ``make views`` of the release run at commit b7057e4
    * - 0
      - 5
      - 5

@@ -156,3 +156,23 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      -
      - 010-drc-draws
+   * - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - b7057e4 (``v1.0``)
+     - final, whole sign-off run with the release bars (SIGNOFF PASS, record check passed)
+     - +94.2 (sign-off +108.9)
+     - 0
+     - +13.5 (sign-off +13.1)
+     - 0
+     - 0
+     - 17,150
+     - 011-release-1.0
+   * - ``make ci`` on a fresh clone of the release commit
+     - b7057e4
+     - global placement, early sign-off run (PARTIAL, as in CI)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 011-release-1.0

@@ -22,7 +22,7 @@ Figures of layout 7 from its whole sign-off run at commit 0024e2c (SIGNOFF PASS,
 | control outputs after reset | none unknown | 0 unknown in 9,334 checks | `make reset-x-check` |
 | reset inputs | reach no register's data input | 11 endpoints, all synchronizer stages or port gates | `make reset-paths` on the synthesized netlist |
 | SLVT share | at most 28% of cells | 3.9% (4,528 of 116,523) | `make slvt` |
-| tie refetch latency | at most 6 cycles, every bank | 5 cycles on each of the 16 banks, in the RTL and in the final netlist | sign-off bench; `make refetch-table` in `make views` at commit 380da53 |
+| tie refetch latency | at most 6 cycles, every bank | 5 cycles on each of the 16 banks, in the RTL and in the final netlist | sign-off bench; `make refetch-table` in `make views` of the release run, b7057e4 |
 | node compare, select and pop | one cycle | one cycle, setup met | RTL structure and sign-off setup |
 | throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | testbench `workload`, sign-off bench |
 | starting utilization | 52% | 52.1% | floorplan report and `make targets` |
@@ -30,6 +30,14 @@ Figures of layout 7 from its whole sign-off run at commit 0024e2c (SIGNOFF PASS,
 | outline | 1.5 : 1 | 283.12 x 188.73 um (1.500 : 1), 53,434 um2 | sign-off placement and goals |
 | DRC, LVS | clean | DRC passed on five draws of 111 of 551 windows, 54% of the die together; LVS passed | sign-off; run record DRC draws over layout 7 |
 | cell count | see Specification, Size | 97,089 after synthesis (96,936 without buffers and ties, which sign-off counts; its bar 150,000); 116,523 at the end without taps, fill and decap | sign-off size; `make slvt` |
+
+## Release 1.0
+
+Release 1.0 is commit b7057e4, tagged `v1.0`. `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of it, with an empty build folder, rebuilt layout 7 bit for bit and ended in SIGNOFF PASS (29 checks passed, the record check among them; frozen, antenna, rebuilt, levels and faults had nothing to judge), and every own check that it runs after the command passed (run record Release 1.0). Its figures equal those in the Targets table and in `runs/signoff.csv`, its build repeated the final DEF and the layout picture byte for byte, and `make ci` passed on another fresh clone of the same commit.
+
+The hand-off views are built by `make gds views` from a clean checkout into `build/views`: GDS, LEF abstract with the north pins in the frozen router order, Liberty for modes `func` and `shift` at SS and FF, the netlist for simulation and equivalence and the netlist for LVS, SPEF for SS and FF, standalone SDC for both modes, the scan chain list, and the refetch latency per bank from the testbench on the RTL and on the final netlist. Integration notes, Hand-off views lists each file, its corner and mode, and what rests on the SRAMs' typical-only views. `make view-timing` times the block from the views alone against the sign-off run.
+
+The known weaknesses that remain are those listed under Open items and known weaknesses.
 
 ## Status
 
@@ -59,7 +67,7 @@ The test command, which CI runs from an empty build folder, is
 
     make ci
 
-With the change of commit d26049f, from an empty build folder with an empty HOME, it passed in 16 minutes on this machine while other jobs kept about ten of the 15 cores busy (run record CI in two branches). The function checks and the layout's checks run side by side, each logged to its own file in `build/logs`.
+On a fresh clone of the release commit b7057e4, from an empty build folder with an empty HOME, it passed in 13 minutes (781 s) while the release sign-off run shared the machine (run record Release 1.0); the change that split it into two branches is in run record CI in two branches. The function checks and the layout's checks run side by side, each logged to its own file in `build/logs`.
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis and the layout flow through global placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence of the placed netlist with the RTL, the sign-off command's early constraint and tap checks on the placed design, the check of the placed design against the floorplan and scan targets, the reset path check of the synthesized netlist, and the proof that the tie contexts' age counter changes no output (`make prove-age`, with SymbiYosys).
 
