@@ -60,6 +60,7 @@ The RTL, the north pin order and the outline (283.12 x 188.73 um, 53,434 um2) ar
 - The four-state reset check judges the registered outputs from the fourth clock edge after each reset input rises, where the specification now has the domain leave reset (commit fe0da39). Judged from the input's rise, as before, `apb_pslverr` is unknown in 22 checks, in the two `pclk` cycles before the bus interface's registers take their reset after power-up. The gated ready and credit outputs are still judged from the input's rise.
 - Power is estimated from an activity run without cell delays, so glitch power is left out, and the SRAMs' power is what the specification's per-macro figures state.
 - `scan_en` has no arc in the Liberty views, because both modes hold it constant (Integration notes, Hand-off views).
+- `make ci` prints one line when it starts and nothing more until both branches end, about 13 to 16 minutes later; a CI system that stops a silent job sooner would cut it off.
 
 ## Building and testing
 
