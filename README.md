@@ -8,7 +8,7 @@ Layout 7, drawn by `make picture` at commit 0024e2c: the two rows of eight text 
 
 ## Targets
 
-Figures of layout 7 from its whole sign-off run at commit 0024e2c (SIGNOFF PASS, run record Macro clock slew and hold margin, layout 7) and the own checks on the same layout, unless a row names another source. Timing is at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV.
+Figures of layout 7 from its whole sign-off run at commit 0024e2c (SIGNOFF PASS, run record Macro clock slew and hold margin, layout 7) and the own checks on the same layout, unless a row names another source. The release run at commit b7057e4 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, run record Release 1.0) repeated every figure. Every target is met; what stays open is listed under Open items and known weaknesses. Timing is at SS (0.63 V, 100 C) and hold also at FF, with 5% OCV.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
