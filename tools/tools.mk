@@ -4,6 +4,8 @@
 THREADS ?= 8
 SYNTH ?= gatesyn
 LAYOUT ?= laypnr -threads $(THREADS) -exit
+# repair options of the layout tool's own, which the stage scripts source
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 SIMULATE ?= poppy sim -nospecify --threads $(THREADS)
 EQUIV ?= eqcheck
 
