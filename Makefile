@@ -16,15 +16,15 @@ OPENROAD ?= openroad
 # the synthesis and layout tools, by name and options
 -include tools/tools.mk
 
-export BUILD_DIR NETLIST SDC_FILE PLATFORM_DIR SCAN
+export BUILD_DIR NETLIST SDC_FILE PLATFORM_DIR SCAN LAYOUT_HOOKS
 
 STAGES := floorplan pdn place cts route eco finish
-FLOW_SCRIPTS := flow/lib.tcl flow/$(DESIGN)/setup.tcl
+FLOW_SCRIPTS := flow/lib.tcl flow/$(DESIGN)/setup.tcl $(LAYOUT_HOOKS)
 
 floorplan_inputs = $(NETLIST) $(BUILD_DIR)/scan.$(SCAN) $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/north_pins.txt $(wildcard flow/scan_swap.tcl)
 pdn_inputs = $(BUILD_DIR)/floorplan.stamp $(FLOW_SCRIPTS) flow/$(DESIGN)/pdn.tcl
 place_inputs = $(BUILD_DIR)/pdn.stamp $(BUILD_DIR)/scan.$(SCAN) $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/place.tcl $(wildcard flow/scan_stitch.tcl)
-cts_inputs = $(BUILD_DIR)/place.stamp $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/cts.tcl
+cts_inputs = $(BUILD_DIR)/place.stamp $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/cts.tcl $(wildcard flow/scan_order.tcl)
 route_inputs = $(BUILD_DIR)/cts.stamp $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/route.tcl
 eco_inputs = $(BUILD_DIR)/route.stamp $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/eco.tcl
 finish_inputs = $(BUILD_DIR)/eco.stamp $(SDC_FILE) $(FLOW_SCRIPTS) flow/$(DESIGN)/finish.tcl

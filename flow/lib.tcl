@@ -269,3 +269,16 @@ proc report_vt_share {stage} {
   puts $out $line
   close $out
 }
+
+# setup and hold repair; a layout tool's own options for them come from the file that LAYOUT_HOOKS names
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin
+}
+
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}

@@ -28,11 +28,15 @@ set slew_misses [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: setup [sta::format_time $setup_slack 1], hold [sta::format_time $hold_slack 1], $slew_misses slew misses"
 
+# The specification's setup target is +100 ps at SS, and sign-off's extraction read the worst path
+# 15 ps better than the flow's on layout 7: the routed design is repaired to 90 ps, path by path.
+set setup_target 90e-12
+
 # Hold is repaired to 10 ps after global route, and detailed routing took up to 2.5 ps of it back
 # (layout 6: +7.5 ps at FF). The routed design is repaired to the same margin on its extracted wires,
 # with 1 ps more for sign-off's own extraction, which read 0.4 ps worse than the flow's.
 set hold_target 10e-12
-if {$setup_slack < 0 || $hold_slack < $hold_target || $slew_misses > 0} {
+if {$setup_slack < $setup_target || $hold_slack < $hold_target || $slew_misses > 0} {
   set before [net_pins]
   global_route -start_incremental
   if {$slew_misses > 0} {
@@ -40,14 +44,14 @@ if {$setup_slack < 0 || $hold_slack < $hold_target || $slew_misses > 0} {
     repair_design -slew_margin 5
     set_case_analysis 0 [get_ports scan_en]
   }
-  if {$setup_slack < 0} {
+  if {$setup_slack < $setup_target} {
     unset_dont_use $slvt_cells
     set_dont_use $dont_use
-    repair_timing -setup -setup_margin 0
+    repair_setup [expr {$setup_target * 1e12}]
     set_dont_use $slvt_cells
   }
   if {$hold_slack < $hold_target} {
-    repair_timing -hold -hold_margin 11
+    repair_hold 11
   }
   detailed_placement
 

@@ -5,13 +5,16 @@ load_stage pdn
 set_dont_use $slvt_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density
+# The placer's own repair passes buffered for slew and load at overflows of 0.3 and 0.18, on wires
+# that the final placement does not bear out: 9,654 buffers at layout 7. The netlist is left alone
+# here, and repair after placement and the tree buffers what the placed design needs.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # scan chains follow the placement
 set scan_stitch [file join $flow_dir scan_stitch.tcl]
 if {$::env(SCAN) && [file exists $scan_stitch]} {
   source $scan_stitch
-  global_placement -incremental -timing_driven -density $place_density
+  global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
 }
 
 # a buffer at every port; buffer_ports passes over scan_en, which is constant in this mode

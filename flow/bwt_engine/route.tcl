@@ -16,13 +16,15 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
+# ends under 65 ps on the global routes are repaired path by path, and the eco takes the extracted
+# design to the setup target
 unset_dont_use $slvt_cells
 set_dont_use $dont_use
-repair_timing -setup -setup_margin 5
+repair_setup 65
 set_dont_use $slvt_cells
 
 # detailed routing took up to 5 ps of hold, and sign-off read port paths 4 ps worse than the flow
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file [file join $build_dir reports congestion.rpt]
