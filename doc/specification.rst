@@ -373,12 +373,37 @@ Clock tree
      - ``tree_active`` or reset
      - the level's nodes and FIFOs
 
-Every gate is a ``clock_gate`` with its test enable on ``scan_en``. A bank gate's enable is the crossbar's grant of the same cycle. The clock tree script sizes each bank gate to ICGx4 and places it at the mouth of its bank's channel before the tree is built, so its output net to the SRAM's clock pin, which sits in the channel on M4, is about 3 um long and the pin's clock slew stays near 50 ps at TT. The tree balances the gate's clock input with the flops, so the bank is clocked one gate delay after its registers (74 to 101 ps at SS on layout 7). The leaf RAMs' clocks are not gated, and each leaf RAM's clock pin has a BUFx12 of its own beside it, fed from the nearest leaf net of the tree.
+Every gate is a ``clock_gate`` with its test enable on ``scan_en``. A bank gate's enable is the crossbar's grant of the same cycle. The clock tree script sizes each bank gate to ICGx4 and places it at the mouth of its bank's channel before the tree is built, so its output net to the SRAM's clock pin, which sits in the channel on M4, is about 3 um long and the pin's clock slew stays near 50 ps at TT. The leaf RAMs' clocks are not gated, and each leaf RAM's clock pin has a BUFx12 of its own beside it, fed from the nearest leaf net of the tree.
+
+Bank clock arrival
+~~~~~~~~~~~~~~~~~~
+
+The tree balances a bank gate's clock input with the flops, so a bank whose gate sits on a leaf net is clocked one gate delay after the registers around it (74 to 101 ps at SS on layout 7, 75 to 102 ps on layout 8 built with every gate on its leaf net). That lateness adds to the setup slack of the bank's address and write data and takes the same amount from their hold slack and from the read data's setup slack. With the SRAM's hold time of 50 ps and the 10 ps hold uncertainty, the address and write data nets took 1,126 hold buffers on layout 7, and the write data nets, which fan out to every bank, are padded for the latest bank among those they reach.
+
+The slack on both sides of each bank, at SS on layout 8 with every gate on its leaf net, gives the choice:
+
+.. list-table:: Bank slack at SS with every gate on its leaf net, from the flow's timer on extracted wires (ps)
+   :header-rows: 1
+
+   * - Side
+     - Worst over the 16 banks
+     - Best
+   * - setup, address and write data into the bank
+     - 93.9 (bank 7)
+     - 291.4 (bank 12)
+   * - setup, read data out of the bank
+     - 430.0
+     - 537.8
+   * - hold, read data out of the bank (FF)
+     - 228.6
+     - 278.6
+
+The read side can give up far more than a gate delay on every bank. The write side's worst address paths (banks 7 and 15) would fall about 50 ps below the setup target of 100 ps if they lost 45 ps, and the repair of the routed design (90 ps of setup slack in the flow, about 105 ps at sign-off) takes it back with a few cells. Every bank gate therefore takes its clock from the input net of the leaf buffer that the tree gave it, one level up. The gate's delay then stands in place of that buffer's, and each bank is clocked 28 to 55 ps after its registers at SS on layout 8 (``make macro-clocks``). The clock tree script moves the gates after the tree's setup repair and before its hold repair, because the placement estimates read the banks' address paths up to 220 ps late, which made the setup repair size the whole design again. On layout 8 the address, write data and control pins take 78 hold buffers, against 437 with every gate on its leaf net in the same flow and 1,169 on layout 7.
 
 Scan
 ----
 
-The block has full scan on eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains are stitched after placement in placement order, and the longest chain holds at most 10% more flops than the shortest. The APB domain's registers form the head of chain 0, followed by a lockup latch that is transparent while ``pclk`` is low, and then by core registers. In shift mode both clocks come from one test clock but through different trees, and the latch keeps the core side from seeing the APB side's new value at the same edge. Every scanned register uses its reset synchronously, so shift needs no reset value. The SRAMs and the two clearing stages of each reset synchronizer are not scanned; the two plain stages are. The scan pin budgets are given in the integration notes.
+The block has full scan on eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains are stitched after the first global placement in placement order, and the longest chain holds at most 10% more flops than the shortest. Once the clock tree is built, the flops of each chain between its first and last flop are ordered again by the leaf net that clocks them: the leaves in a serpentine of two strips over the chain's band, and within a leaf the nearest flop next. A shift path between two flops of one leaf needs no hold delay, because the clock reconvergence pessimism removal credits their whole common clock path. Between leaves the 5% derate applies to the separate branches of the tree, which made three in five such paths miss hold by up to 62 ps at FF on layout 7. Reordering left 1,460 of the 20,383 shift paths between leaves on layout 8, against 6,536 on layout 7, and each chain keeps its flops, its ends and its length. The APB domain's registers form the head of chain 0, followed by a lockup latch that is transparent while ``pclk`` is low, and then by core registers. In shift mode both clocks come from one test clock but through different trees, and the latch keeps the core side from seeing the APB side's new value at the same edge. Every scanned register uses its reset synchronously, so shift needs no reset value. The SRAMs and the two clearing stages of each reset synchronizer are not scanned; the two plain stages are. The scan pin budgets are given in the integration notes.
 
 Leaf count
 ----------

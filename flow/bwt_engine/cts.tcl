@@ -135,6 +135,12 @@ foreach entry $macro_clocks {
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name from [$parent getName]"
 }
 
+# scan chains follow the tree's leaves
+set scan_order [file join $flow_dir scan_order.tcl]
+if {$::env(SCAN) && [file exists $scan_order]} {
+  source $scan_order
+}
+
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints
@@ -149,9 +155,44 @@ set_case_analysis 0 [get_ports scan_en]
 # freeing SLVT also frees the kit's barred SLVT cells, so the bar is laid again
 unset_dont_use $slvt_cells
 set_dont_use $dont_use
+# The tree's estimates read a few ends far behind (28 ends, down to -89 ps at layout 7), which repair
+# of failing paths alone left as they were; the whole design is sized here, and later stages repair
+# only the paths that fail.
 repair_timing -setup -setup_margin 10
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 10
+
+# A bank gate sits on a leaf net, as a register does, so the bank is clocked one gate delay after the
+# registers around it, and its address and write data took about 1,100 hold buffers at layout 7. Each
+# bank gate takes its clock from the leaf buffer's input net instead, which brings the bank about
+# 45 ps earlier at SS (Specification, Clock tree). This is done after the setup repair: the tree's
+# estimates read the banks' address paths up to 220 ps late, where the routed design has 90 ps and
+# more, and the repair then sized the whole design again and rebuilt 6,818 cones of logic.
+proc tap_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+foreach entry $macro_gates {
+  lassign $entry gate iterm
+  if {![string match *gen_bank* [[$iterm getInst] getName]]} continue
+  set clock_pin [$gate findITerm CLK]
+  set leaf_buffer [tap_driver [$clock_pin getNet]]
+  if {$leaf_buffer eq "" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+    error "[$gate getName]: the gate's clock comes from no tree buffer"
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  puts "[$gate getName] clocked from [$parent getName]"
+}
+
+estimate_parasitics -placement
+
+repair_hold 10
 detailed_placement
 check_placement -verbose
 
