@@ -327,3 +327,24 @@ Power
 -----
 
 The supply pins VDD and VSS are the block's M9 straps, which run across the whole block, and the chip's grid connects to every strap. Static IR drop adds across the block and chip levels. The block is flat, and its share is 2% per rail (12.6 mV at 0.63 V), measured at SS from ideal supplies on its M9 pins, with 1.5 mW for each of the 20 SRAM macros and the cells at the power of the workload run. The drop of the chip's grid from its supply to those pins is the chip's share, and the chip must budget it on top of the block's.
+
+Open items and known weaknesses
+-------------------------------
+
+What stays open in the release, or was found weak by a probe or by reasoning, is listed here. None of it is a sign-off item.
+
+- Mutant 26 of the sign-off's mutant check survives: bit 2 of a tie context's age counter stuck at 0 in the first tie port (``tie_port.sv``, the age update). No test can catch it, since it changes no output of the block. ``make prove-age`` (part of ``make ci``) proves it by k-induction in two halves, from reset and with every other input free: a level-0 tie port whose waiting-context age is replaced by a free value gives the same outputs as the RTL, and the same refetch latency wherever the probe reports a step that did not wait; and the register interface gives the same outputs when the latency differs only where the probe reports a step that waited. Each half has a negative control that fails on an output, as it must. That the probe runs from the tie port straight into the register interface is read from the RTL (``merge_tree.sv``, ``bwt_engine.sv``). The sign-off command's own equivalence proof did not decide within its time, so its mutant check still counts the mutant as a survivor (29 of 30 caught; the bar is 26).
+- One branch of the APB bus interface is never taken: a new access that starts while the previous acknowledge is still seen high. A probe in a copy of the testbench saw the core drop its acknowledge 2.4 to 3.5 ns after the request fell, inside one ``pclk`` cycle, so back-to-back transfers at the specified clocks do not reach it. This is reasoning from that probe, not a proof.
+- Paths that touch the SRAMs rest on typical-only macro views with a 10% derate, so their timing is an estimate. The banks are clocked 28 to 55 ps after the registers around them at SS on layout 8, and their address paths are among the worst setup paths (Specification, Clock tree). The SRAM pins take 398 hold buffers (80 at the banks, 318 at the leaf RAMs).
+- DRC ran on draws of the sign-off command's windows of 10 um. Release 1.0's layout was drawn on five draws, 54% of the die. Layout 8's draws are recorded in the runs; the part of the die that no draw covers has no DRC result. The SRAMs are black boxes in DRC and LVS.
+- Layout 8 holds 1,905 hold buffers, 551 of them on scan inputs and 866 behind the fabric port's inputs. After the clock tree, the setup repair still sizes the whole design (16,149 cells on layout 8, 9,237 of them to another threshold voltage), because the repair of failing paths alone left the tree's estimate misses of up to 89 ps in place (run record Hold buffers, timing buffers and bank clocks, layout 8).
+- The reset case of a stray old write (the router's endpoint must also hold new requests until the old writes have finished) is modelled in the testbench but cannot be told apart there, because the old reads outlast the old writes. A presetn that splits the bus interface between two edges cannot be simulated at zero delay; the reset path check and the timed paths from the synchronizers' last stage stand for it.
+- The router property that an accepted write is visible before a later completion (Design review, finding 16) is an integration requirement that no test here can observe.
+- The block is about twice the requirements' estimate of 50,000 cells (Specification, Size). The final layout holds 105,080 cells without taps, fill and decap, above the 100,000 planned in the specification's limits; sign-off's size check, which counts synthesized cells, passes.
+- The refetch latency is the engine's own count in its REFETCH registers; the testbench does not count the edges itself, and no case measures a bank under contention.
+- The text store's byte writes use decoded loops in place of a variable part-select, to work round a simulator fault with negative part-select bases.
+- The four-state reset check judges the registered outputs from the fourth clock edge after each reset input rises, where the specification now has the domain leave reset (commit fe0da39). Judged from the input's rise, as before, ``apb_pslverr`` is unknown in 22 checks, in the two ``pclk`` cycles before the bus interface's registers take their reset after power-up. The gated ready and credit outputs are still judged from the input's rise.
+- Power is estimated from an activity run without cell delays, so glitch power is left out, and the SRAMs' power is what the specification's per-macro figures state.
+- Layout 8 takes 79.69 mW on the workload at SS against 79.79 mW for layout 7. The hold and timing buffers taken out carried little of the workload's activity, and the clock tree, the flops and the SRAMs make up most of the power. The layout tool's power recovery changed no cell, because the kit's Liberty states no cell footprints.
+- ``scan_en`` has no arc in the Liberty views, because both modes hold it constant (Hand-off views).
+- ``make ci`` prints one line when it starts and nothing more until both branches end, about 13 to 16 minutes later; a CI system that stops a silent job sooner would cut it off.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of the block is commit b7057e4, tagged ``v1.0``. It holds layout 7 (run record Macro clock slew and hold margin, layout 7), the hand-off views and the figures of its whole sign-off run at commit 0024e2c, whose layout inputs it shares.
+Release 1.0 of the block is commit b7057e4; the repository holds no tag for it. It holds layout 7 (run record Macro clock slew and hold margin, layout 7), the hand-off views and the figures of its whole sign-off run at commit 0024e2c, whose layout inputs it shares.
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit b7057e4 with an empty build folder, on this machine, on 2026-12-21. It synthesized the RTL, laid out the block at eight threads, wrote the GDS, the hand-off views with the refetch tables, and the picture (11 minutes), ran the sign-off command at six jobs with the release bars (1 hour 58 minutes), and then the project's own checks (14 minutes); 2 hours 20 minutes in all.
 

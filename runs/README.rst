@@ -157,7 +157,7 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      -
      - 010-drc-draws
    * - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
-     - b7057e4 (``v1.0``)
+     - b7057e4
      - final, whole sign-off run with the release bars (SIGNOFF PASS, record check passed)
      - +94.2 (sign-off +108.9)
      - 0
@@ -176,3 +176,63 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      -
      -
      - 011-release-1.0
+   * - trial C: setup repair of failing paths after the tree and after global route (5 ps), layout 7's placement, four threads
+     - ced9ca9 with the scripts of the working tree
+     - final
+     - +39.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 16,763
+     - 012-layout-8
+   * - trial E: placement without the placer's repair passes, 65 ps after global route
+     - ced9ca9 with the scripts of the working tree
+     - final
+     - +64.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 16,693
+     - 012-layout-8
+   * - layout 8a: first layout of the new flow, sign-off slack and power only
+     - ced9ca9 with the scripts of the working tree
+     - final, sign-off ``--only slack,electrical,power`` (PARTIAL, each PASS)
+     - +90.9 (sign-off +103.2)
+     - 0
+     - +11.1 (sign-off +8.5)
+     - 0
+     - 0
+     - 16,555
+     - 012-layout-8
+   * - trial F: bank gates moved before the tree's setup repair
+     - ced9ca9 with the scripts of the working tree
+     - final
+     - +94.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 16,680
+     - 012-layout-8
+   * - trial L: no setup repair after the tree
+     - 7fe73f0 with the tree stage's setup repair restricted
+     - ECO, stopped
+     - -31.9 (before the ECO's repair)
+     -
+     - +7.5
+     - 0
+     - 0
+     -
+     - 012-layout-8
+   * - layout 8: scan chains by clock leaf, bank gates one level up, repair of failing paths, ECO to 90 ps setup and 13 ps hold
+     - 7fe73f0
+     - final, sign-off ``--only placement,routing,power,slack,record --record`` (PARTIAL, each PASS, record written)
+     - +89.9 (sign-off +101.7)
+     - 0
+     - +12.9 (sign-off +11.5)
+     - 0
+     - 0
+     - 16,567
+     - 012-layout-8

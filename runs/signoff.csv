@@ -2,16 +2,16 @@ name,figure,value
 bwt_engine,bench_cycles,12631
 bwt_engine,bench_refetch_cycles,5
 bwt_engine,bench_segment_cycles,13178
-bwt_engine,cell_area_um2,16983.9
+bwt_engine,cell_area_um2,16400.5
 bwt_engine,core_area_um2,53433.6
 bwt_engine,die_area_um2,53433.6
 bwt_engine,excepted_endpoints,1047
 bwt_engine,exceptions,11
-bwt_engine,hold_slack_ns,0.013096
+bwt_engine,hold_slack_ns,0.011544
 bwt_engine,max_delays_ns,11.176
 bwt_engine,period_ns,1.176
-bwt_engine,power_mw,79.7922
-bwt_engine,setup_slack_ns,0.108917
+bwt_engine,power_mw,79.691
+bwt_engine,setup_slack_ns,0.101683
 bwt_engine,synth_cells,97089
 bwt_engine,timed_endpoints,85552
-bwt_engine,wire_length_um,1.09766e+06
+bwt_engine,wire_length_um,1.11708e+06
