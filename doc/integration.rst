@@ -206,7 +206,7 @@ The two Liberty modes have the same arcs. They differ only in a few tables of th
 
 The kit's clock gates (``ICGx*``) carry a condition on their output arc under which OpenSTA passes no rising edge once ``scan_en`` holds the gates open. With the kit's Liberty unchanged, a shift-mode run of OpenSTA leaves about half the block's registers untimed. Sign-off and ``make view-timing`` read a copy of the sequential cells' Liberty without that condition, and a chip-level shift-mode run must do the same.
 
-Timed from the views alone, in sessions that read only the logic netlist, the kit's and the macros' Liberty, the view SPEF and the view SDC, the block gives the sign-off figures of layout 7 to within 0.4 ps in both modes at SS and FF (``make view-timing`` in the release run at commit b7057e4; run record Hand-off views gives the method).
+Timed from the views alone, in sessions that read only the logic netlist, the kit's and the macros' Liberty, the view SPEF and the view SDC, the block gives the sign-off figures of layout 8 to within 0.9 ps in both modes at SS and FF (``make view-timing`` in the release run of 1.1 at commit 516139d; run record Hand-off views gives the method).
 
 .. list-table:: Columns of ``bwt_engine.scan_chains.csv``
    :header-rows: 1
@@ -228,11 +228,11 @@ Timed from the views alone, in sessions that read only the logic netlist, the ki
    * - ``inverted``
      - 1 where the cell holds the complement of the bit shifted in at ``scan_in``. On the port row it states whether ``scan_out`` shows the complement.
 
-The chains of layout 7 hold 2,547 to 2,549 flops, 20,383 in all. Chain 0 begins with the 136 flops of the APB domain, and the lockup latch ``scan_lockup_latch`` follows its 136th position.
+The chains of layout 8 hold 2,547 to 2,548 flops, 20,383 in all. Chain 0 begins with the 136 flops of the APB domain, and the lockup latch ``scan_lockup_latch`` follows its 136th position. Between their ends the chains follow the clock tree's leaves, not the placement (Specification, Scan), so the order of a chain's cells changes with every layout.
 
-Paths that start or end at one of the 20 SRAM macros rest on the macros' typical-only Liberty with the 10% derate of the constraints, at SS and at FF alike, so their timing from the netlist, SPEF and SDC is an estimate. Among them is the worst setup path at SS, into the address of text bank 7 (+108.9 ps in sign-off). Every port is registered at the block edge and no port arc passes a macro, so the Liberty views do not rest on the macros' views.
+Paths that start or end at one of the 20 SRAM macros rest on the macros' typical-only Liberty with the 10% derate of the constraints, at SS and at FF alike, so their timing from the netlist, SPEF and SDC is an estimate. On layout 8 the worst setup path at SS runs between two registers of a tie port (+101.7 ps in sign-off). The banks are now clocked only 28 to 55 ps after their registers, so their address paths keep less slack than on layout 7, where the worst path ended at a bank address (Specification, Clock tree). Every port is registered at the block edge and no port arc passes a macro, so the Liberty views do not rest on the macros' views.
 
-The block's thinnest margin is hold at FF, +13.1 ps inside the block in the signed-off run of layout 7, in both modes (Specification, Sign-off targets). The layout flow repairs hold to 10 ps after global route and again, on the extracted wires of the routed design, in its ECO stage, so the 10 ps hold uncertainty of the constraints comes on top of that margin. A chip-level timing run that reads the block flat, with its SPEF, can still see the margin shrink by a few ps where the top's clock reaches the block's ports with another slew or skew, so the top's hold at the block's input ports should be judged flat, not from the Liberty view alone.
+The block's thinnest margin is hold at FF, +11.5 ps inside the block in the sign-off runs of layout 8, in both modes, on the APB address input (Specification, Sign-off targets). The layout flow repairs hold to 10 ps after global route and to 13 ps on the extracted wires of the routed design in its ECO stage, padding only the ends under the margin, so many ends sit just above it. The 10 ps hold uncertainty of the constraints comes on top of that margin. A chip-level timing run that reads the block flat, with its SPEF, can still see the margin shrink by a few ps where the top's clock reaches the block's ports with another slew or skew, so the top's hold at the block's input ports should be judged flat, not from the Liberty view alone.
 
 Refetch latency per bank
 ------------------------
@@ -245,8 +245,8 @@ The testbench measures the latency of every bank from the REFETCH registers (Int
    :header-rows: 1
 
    * - Bank
-     - RTL, ``make refetch-rtl`` in ``make views`` of the release run at commit b7057e4
-     - Final netlist of layout 7, ``make refetch-netlist`` in ``make views`` of the release run at commit b7057e4
+     - RTL, ``make refetch-rtl`` in ``make views`` of the release run of 1.1 at commit 516139d
+     - Final netlist of layout 8, ``make refetch-netlist`` in ``make views`` of the release run of 1.1 at commit 516139d
    * - 0
      - 5
      - 5
@@ -301,7 +301,7 @@ Scan
 
 The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``. In shift mode ``scan_en`` is 1, and the chip drives ``clk`` and ``pclk`` from one 100 MHz test clock. A chain may invert the shifted data (Interface, Scan). Chain 0 begins with the APB domain's registers, joined to the core's by a lockup latch.
 
-.. list-table:: Scan chains of layout 7, traced on the final database by ``make views`` (``bwt_engine.scan_chains.csv``)
+.. list-table:: Scan chains of layout 8, traced on the final database by ``make views`` of the release run of 1.1 (``bwt_engine.scan_chains.csv``)
    :header-rows: 1
 
    * - Chain
@@ -311,9 +311,9 @@ The block has eight chains from ``scan_in[k]`` to ``scan_out[k]``. In shift mode
    * - 1
      - 2,548
    * - 2
-     - 2,549
+     - 2,548
    * - 3
-     - 2,547
+     - 2,548
    * - 4
      - 2,548
    * - 5
@@ -336,7 +336,7 @@ What stays open in the release, or was found weak by a probe or by reasoning, is
 - Mutant 26 of the sign-off's mutant check survives: bit 2 of a tie context's age counter stuck at 0 in the first tie port (``tie_port.sv``, the age update). No test can catch it, since it changes no output of the block. ``make prove-age`` (part of ``make ci``) proves it by k-induction in two halves, from reset and with every other input free: a level-0 tie port whose waiting-context age is replaced by a free value gives the same outputs as the RTL, and the same refetch latency wherever the probe reports a step that did not wait; and the register interface gives the same outputs when the latency differs only where the probe reports a step that waited. Each half has a negative control that fails on an output, as it must. That the probe runs from the tie port straight into the register interface is read from the RTL (``merge_tree.sv``, ``bwt_engine.sv``). The sign-off command's own equivalence proof did not decide within its time, so its mutant check still counts the mutant as a survivor (29 of 30 caught; the bar is 26).
 - One branch of the APB bus interface is never taken: a new access that starts while the previous acknowledge is still seen high. A probe in a copy of the testbench saw the core drop its acknowledge 2.4 to 3.5 ns after the request fell, inside one ``pclk`` cycle, so back-to-back transfers at the specified clocks do not reach it. This is reasoning from that probe, not a proof.
 - Paths that touch the SRAMs rest on typical-only macro views with a 10% derate, so their timing is an estimate. The banks are clocked 28 to 55 ps after the registers around them at SS on layout 8, and their address paths are among the worst setup paths (Specification, Clock tree). The SRAM pins take 398 hold buffers (80 at the banks, 318 at the leaf RAMs).
-- DRC ran on draws of the sign-off command's windows of 10 um. Release 1.0's layout was drawn on five draws, 54% of the die. Layout 8's draws are recorded in the runs; the part of the die that no draw covers has no DRC result. The SRAMs are black boxes in DRC and LVS.
+- DRC ran on draws of the sign-off command's windows of 10 um, each a fifth of the die. Layout 8 was drawn eleven times, all passing, and the draws together cover 64.6% of the die, short of the 90% that release 1.1 asks for. The draws favour windows with cells, so the text bank rows, which are black boxes to the deck, and the die's west and east edges were seldom drawn. The other 35.4% of the die has no DRC result. The SRAMs are black boxes in DRC and LVS.
 - Layout 8 holds 1,905 hold buffers, 551 of them on scan inputs and 866 behind the fabric port's inputs. After the clock tree, the setup repair still sizes the whole design (16,149 cells on layout 8, 9,237 of them to another threshold voltage), because the repair of failing paths alone left the tree's estimate misses of up to 89 ps in place (run record Hold buffers, timing buffers and bank clocks, layout 8).
 - The reset case of a stray old write (the router's endpoint must also hold new requests until the old writes have finished) is modelled in the testbench but cannot be told apart there, because the old reads outlast the old writes. A presetn that splits the bus interface between two edges cannot be simulated at zero delay; the reset path check and the timed paths from the synchronizers' last stage stand for it.
 - The router property that an accepted write is visible before a later completion (Design review, finding 16) is an integration requirement that no test here can observe.

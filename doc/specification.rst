@@ -403,7 +403,7 @@ The read side can give up far more than a gate delay on every bank. The write si
 Scan
 ----
 
-The block has full scan on eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains are stitched after the first global placement in placement order, and the longest chain holds at most 10% more flops than the shortest. Once the clock tree is built, the flops of each chain between its first and last flop are ordered again by the leaf net that clocks them: the leaves in a serpentine of two strips over the chain's band, and within a leaf the nearest flop next. A shift path between two flops of one leaf needs no hold delay, because the clock reconvergence pessimism removal credits their whole common clock path. Between leaves the 5% derate applies to the separate branches of the tree, which made three in five such paths miss hold by up to 62 ps at FF on layout 7. Reordering left 1,460 of the 20,383 shift paths between leaves on layout 8, against 6,536 on layout 7, and each chain keeps its flops, its ends and its length. The APB domain's registers form the head of chain 0, followed by a lockup latch that is transparent while ``pclk`` is low, and then by core registers. In shift mode both clocks come from one test clock but through different trees, and the latch keeps the core side from seeing the APB side's new value at the same edge. Every scanned register uses its reset synchronously, so shift needs no reset value. The SRAMs and the two clearing stages of each reset synchronizer are not scanned; the two plain stages are. The scan pin budgets are given in the integration notes.
+The block has full scan on eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains are stitched after the first global placement in placement order, and the longest chain holds at most 10% more flops than the shortest. Once the clock tree is built, the flops of each chain between its first and last flop are ordered again by the leaf net that clocks them: the leaves in a serpentine of two strips over the chain's band, and within a leaf the nearest flop next. A shift path between two flops of one leaf needs no hold delay, because the clock reconvergence pessimism removal credits their whole common clock path. Between leaves the 5% derate applies to the separate branches of the tree, and three in five such paths needed hold delay on layout 7, the worst 62 ps of it at FF after the tree. Reordering left 1,460 of the 20,383 shift paths between leaves on layout 8, against 6,536 on layout 7, and each chain keeps its flops, its ends and its length. The APB domain's registers form the head of chain 0, followed by a lockup latch that is transparent while ``pclk`` is low, and then by core registers. In shift mode both clocks come from one test clock but through different trees, and the latch keeps the core side from seeing the APB side's new value at the same edge. Every scanned register uses its reset synchronously, so shift needs no reset value. The SRAMs and the two clearing stages of each reset synchronizer are not scanned; the two plain stages are. The scan pin budgets are given in the integration notes.
 
 Leaf count
 ----------
@@ -454,7 +454,7 @@ The registers set the size. The other 76,722 cells are the logic between them, 3
      - 8
      - two synchronizers of four stages
 
-The combinational cells carry no unit name after flat synthesis. A hierarchical trial synthesis at the first synthesis gave the cell area by unit: merge tree 6,126 um2, leaf prefetch 5,037 um2 with its four macros, crossbar 1,323 um2 and fabric port 906 um2. Layout adds taps, port buffers, the clock tree, timing buffers and hold buffers, which the integration notes count for the signed-off layout. Other documents refer to this section for the block's size.
+The combinational cells carry no unit name after flat synthesis. A hierarchical trial synthesis at the first synthesis gave the cell area by unit: merge tree 6,126 um2, leaf prefetch 5,037 um2 with its four macros, crossbar 1,323 um2 and fabric port 906 um2. Layout adds taps, port buffers, the clock tree, repair buffers and hold buffers. Layout 8 holds 97,100 synthesized cells, 5,695 taps and end caps, 4,114 buffers of slew, capacitance and fanout repair, 1,905 hold buffers, 870 port buffers, 851 clock tree cells, 259 ties and the lockup latch (``make added-cells``), 110,795 cells without fill and decap, or 105,080 without taps as well. Other documents refer to this section for the block's size.
 
 RTL freeze
 ----------
@@ -464,7 +464,7 @@ The RTL, the north pin order and the outline were frozen at commit 7859c85, whos
 Sign-off targets
 ----------------
 
-Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The port budgets are listed in the integration notes. The measured figures are those of layout 7 and its whole sign-off run at commit 0024e2c (run record Macro clock slew and hold margin, layout 7).
+Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The port budgets are listed in the integration notes. The measured figures are those of layout 8 (release 1.1) in its release run at commit 516139d, which repeated the figures of its sign-off run at commit 7fe73f0 (run records Hold buffers, timing buffers and bank clocks, layout 8, and Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +476,7 @@ Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold a
    * - core clock
      - 850 MHz, setup and hold
      - signoff, mode ``func``
-     - setup +108.9 ps at SS, hold +13.1 ps at FF (+34.1 ps at SS)
+     - setup +101.7 ps at SS, hold +11.5 ps at FF (+24.2 ps at SS)
    * - APB clock
      - 100 MHz
      - signoff, mode ``func``
@@ -484,11 +484,11 @@ Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold a
    * - scan shift
      - 100 MHz on eight chains
      - signoff, mode ``shift``, and the scan shift simulation through every chain of the final netlist
-     - setup +4,854 ps, hold +13.1 ps; every chain shifts in simulation
+     - setup +4,861.5 ps, hold +11.5 ps; every chain shifts in simulation
    * - scan chain balance
      - longest at most 10% above shortest
      - own script on the stitched netlist
-     - 2,547 to 2,549 flops
+     - 2,547 to 2,548 flops
    * - control outputs after reset
      - none unknown
      - four-state reset simulation
@@ -500,7 +500,7 @@ Timing and layout targets are taken at SS, 0.63 V, 100 C with 5% OCV, and hold a
    * - SLVT share
      - at most 28% of cells
      - own script on the final netlist
-     - 3.9%
+     - 2.5%
    * - tie refetch latency
      - at most 6 cycles, every bank, no conflict
      - testbench, ``FIGURE refetch_cycles``

@@ -236,3 +236,33 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      - 16,567
      - 012-layout-8
+   * - layout 8, ten DRC draws (seeds 5 to 14) beside the release run's own
+     - 7fe73f0
+     - drc only (PARTIAL, each PASS)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 014-drc-draws-layout-8
+   * - release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - 516139d
+     - final, whole sign-off run with the release bars (SIGNOFF PASS, 29 checks, record check passed)
+     - +89.9 (sign-off +101.7)
+     - 0
+     - +12.9 (sign-off +11.5)
+     - 0
+     - 0
+     - 16,567
+     - 013-release-1.1
+   * - ``make ci`` on a fresh clone of the release commit
+     - 516139d
+     - global placement, early sign-off run (PARTIAL, as in CI)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 013-release-1.1

@@ -8,21 +8,21 @@ Layout 8, drawn by `make picture` at commit 7fe73f0: the two rows of eight text 
 
 ## Targets
 
-Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8, built by commit 7fe73f0: its column comes from the sign-off run of the recorded checks on it and the own checks (run record Hold buffers, timing buffers and bank clocks, layout 8), and the entries marked *release run* are measured by the release run of 1.1, which follows this commit. Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
+Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
 
 | Target | Limit | 1.0 | 1.1 |
 |---|---|---|---|
 | core clock, setup | 850 MHz (1.176 ns) at SS | +108.9 ps | +101.7 ps |
 | core clock and scan shift, hold | SS and FF, both modes | +13.1 ps | +11.5 ps |
 | scan shift, setup | 100 MHz, eight chains | +4,854 ps | +4,861.5 ps |
-| clock slew at TT | 60 ps | registers 27.8, macros 50.8 ps | registers *release run*, macros 52.9 ps |
-| port register skew | 58.8 ps | 13.3 ps | *release run* |
+| clock slew at TT | 60 ps | registers 27.8, macros 50.8 ps | registers 26.9, macros 52.9 ps |
+| port register skew | 58.8 ps | 13.3 ps | 14.1 ps |
 | SLVT share | at most 28% | 3.9% | 2.5% |
-| tie refetch latency | at most 6 cycles, every bank | 5 on all 16 banks | *release run* |
+| tie refetch latency | at most 6 cycles, every bank | 5 on all 16 banks | 5 on all 16 banks |
 | throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | 12,631 cycles |
-| static IR drop | at most 2% per rail | 1.24% | *release run* |
+| static IR drop | at most 2% per rail | 1.24% | 1.24% |
 | starting utilization, outline | 52%, 1.5 : 1 | 52.1%, 283.12 x 188.73 um | same outline |
-| DRC, LVS | clean | passed; DRC drew 54% of the die | *release run*; DRC draws in progress |
+| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 64.6% of the die (target 90%, missed) |
 | power (workload, SS) | below 1.0 in 1.1 | 79.8 mW | 79.69 mW |
 | cell area | below 1.0 in 1.1 | 16,984 um2 | 16,401 um2 |
 | cells without taps, fill and decap | at most 110,000 in 1.1 | 116,523 | 105,080 |
@@ -31,7 +31,7 @@ Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--re
 ## Releases
 
 - 1.0: commit b7057e4. The repository holds no tag for it.
-- 1.1: layout 8, built by commit 7fe73f0. Scan chains are ordered along the clock tree's leaves, each bank's clock gate takes its clock one level up the tree, the placer keeps none of its own buffers, and repair after global route changes only failing paths (run record Hold buffers, timing buffers and bank clocks, layout 8).
+- 1.1: commit 516139d, layout 8, built by the flow of commit 7fe73f0; the repository holds no tag for it. Scan chains are ordered along the clock tree's leaves, each bank's clock gate takes its clock one level up the tree, the placer keeps none of its own buffers, and repair after global route changes only failing paths (run record Hold buffers, timing buffers and bank clocks, layout 8).
 
 ## Open items
 
@@ -40,7 +40,7 @@ Each is described in Integration notes, Open items and known weaknesses.
 - Mutant 26 survives sign-off's mutant check (29 of 30 caught, bar 26); an own proof shows it changes no output.
 - One branch of the APB bus interface is never taken at the specified clocks.
 - SRAM paths rest on typical-only macro views; the banks are clocked 28 to 55 ps after their registers.
-- DRC of layout 8 is drawn on windows of the die; the share not drawn is stated in Integration notes.
+- DRC drew 64.6% of layout 8 in eleven draws, short of the 90% asked for 1.1 (listed in `tb/pending`); the rest was not drawn.
 - 1,905 hold buffers remain; the setup repair after the clock tree still sizes the whole design.
 - A stray old write after a core reset cannot be told apart in the testbench; a split `presetn` cannot be simulated.
 - The router property of Design review, finding 16 cannot be observed here.
