@@ -202,7 +202,7 @@ The kit's extraction rules hold a single model, so there is no separate maximum 
 
 The SDC files give every port delay as a number of ps counted from the clock pin of one register (``-reference_pin``), the register whose clock arrival lies nearest the mean arrival of its clock at both corners. At the chip level the budgets thus follow the block's own clock tree. Library names are left out of the files, so that each reads with the Liberty of either corner.
 
-The two Liberty modes have the same arcs. They differ only in a few tables of the clock pin ``clk`` and, at FF, in one hold table of ``scan_in[1]``, by at most 2.6 ps. In shift mode the chip times ``scan_in`` and ``scan_out`` with them against the test clock on ``clk`` and ``pclk``. ``scan_en`` has no arc in either view, because both modes hold it constant. Timed from the views at SS with its case analysis removed, it reaches the scan flops' SE pins 0.08 to 1.68 ns after the port, and the chip must allow for that when ``scan_en`` changes between shift and capture.
+The two Liberty modes have the same arcs. On layout 7's views, the last ones compared this way, they differed only in a few tables of the clock pin ``clk`` and, at FF, in one hold table of ``scan_in[1]``, by at most 2.6 ps. In shift mode the chip times ``scan_in`` and ``scan_out`` with them against the test clock on ``clk`` and ``pclk``. ``scan_en`` has no arc in either view, because both modes hold it constant. Timed from the views at SS with its case analysis removed, it reaches the scan flops' SE pins 0.08 to 1.68 ns after the port on layout 7's views, and the chip must allow for that when ``scan_en`` changes between shift and capture.
 
 The kit's clock gates (``ICGx*``) carry a condition on their output arc under which OpenSTA passes no rising edge once ``scan_en`` holds the gates open. With the kit's Liberty unchanged, a shift-mode run of OpenSTA leaves about half the block's registers untimed. Sign-off and ``make view-timing`` read a copy of the sequential cells' Liberty without that condition, and a chip-level shift-mode run must do the same.
 

@@ -8,7 +8,7 @@ Layout 8, drawn by `make picture` at commit 7fe73f0: the two rows of eight text 
 
 ## Targets
 
-Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
+Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). The hold buffer counts come from `make added-cells`, which `make signoff` does not run, on the working build of commit 7fe73f0, whose final DEF the release build repeated byte for byte. Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
 
 | Target | Limit | 1.0 | 1.1 |
 |---|---|---|---|
