@@ -155,7 +155,7 @@ set_case_analysis 0 [get_ports scan_en]
 # freeing SLVT also frees the kit's barred SLVT cells, so the bar is laid again
 unset_dont_use $slvt_cells
 set_dont_use $dont_use
-# The tree's estimates read a few ends far behind (28 ends, down to -89 ps at layout 7), which repair
+# The tree's estimates read a few ends far behind (28 ends, down to -87 ps at layout 7), which repair
 # of failing paths alone left as they were; the whole design is sized here, and later stages repair
 # only the paths that fail.
 repair_timing -setup -setup_margin 10
