@@ -2,12 +2,14 @@
 """Area of the die that the sign-off command's DRC draws covered, read from the window files of each run."""
 import argparse
 import glob
+import json
 import os
 
 import klayout.db as db
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+parser.add_argument("--json", metavar="FILE", help="also write each run's windows (left, bottom, right, top in um) to FILE")
 parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
 args = parser.parse_args()
 
@@ -50,3 +52,6 @@ for folder in args.runs:
 every = set().union(*seen.values())
 area = region(every).area() * 1e-6
 print(f"together: {len(every)} distinct windows, {area:.0f} um2 of {die_area:.0f} um2 ({100.0 * area / die_area:.1f}% of the die)")
+if args.json:
+    with open(args.json, "w") as out:
+        json.dump({folder: sorted(boxes) for folder, boxes in seen.items()}, out, indent=1)
