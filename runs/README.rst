@@ -266,3 +266,13 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      -
      -
      - 013-release-1.1
+   * - layout 8 rebuilt on an empty build folder; DRC draw of seed 5 again, window probes of seeds 0 and 6 to 44, full draws of seeds 26, 17 and 30
+     - b03d91a
+     - drc only (PARTIAL, each full draw PASS)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 015-drc-seed-probes-layout-8

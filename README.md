@@ -22,7 +22,7 @@ Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--re
 | throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | 12,631 cycles |
 | static IR drop | at most 2% per rail | 1.24% | 1.24% |
 | starting utilization, outline | 52%, 1.5 : 1 | 52.1%, 283.12 x 188.73 um | same outline |
-| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 64.6% of the die (target 90%, missed) |
+| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 68.4% of the die (target 90%, missed; the sign-off command's draws reach 77.6% over 41 seeds) |
 | power (workload, SS) | below 1.0 in 1.1 | 79.8 mW | 79.69 mW |
 | cell area | below 1.0 in 1.1 | 16,984 um2 | 16,401 um2 |
 | cells without taps, fill and decap | at most 110,000 in 1.1 | 116,523 | 105,080 |
@@ -40,7 +40,7 @@ Each is described in Integration notes, Open items and known weaknesses.
 - Mutant 26 survives sign-off's mutant check (29 of 30 caught, bar 26); an own proof shows it changes no output.
 - One branch of the APB bus interface is never taken at the specified clocks.
 - SRAM paths rest on typical-only macro views; the banks are clocked 28 to 55 ps after their registers.
-- DRC drew 64.6% of layout 8 in eleven draws, short of the 90% asked for 1.1 (listed in `tb/pending`); the rest was not drawn.
+- DRC drew 68.4% of layout 8 in fourteen draws, short of the 90% asked for 1.1; the sign-off command's draw, weighted towards windows with cells, reaches only 77.6% over 41 seeds, so the item is listed in `tb/pending` as the tool's (run record DRC seed probes over layout 8); the rest of the die has no DRC result, and no own check stands in for it yet (a whole-die run of the flow's deck did not finish).
 - 1,905 hold buffers remain; the setup repair after the clock tree still sizes the whole design.
 - A stray old write after a core reset cannot be told apart in the testbench; a split `presetn` cannot be simulated.
 - The router property of Design review, finding 16 cannot be observed here.
