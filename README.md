@@ -22,7 +22,7 @@ Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--re
 | throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | 12,631 cycles |
 | static IR drop | at most 2% per rail | 1.24% | 1.24% |
 | starting utilization, outline | 52%, 1.5 : 1 | 52.1%, 283.12 x 188.73 um | same outline |
-| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 68.4% of the die (target 90%, missed; the sign-off command's draws reach 77.6% over 41 seeds) |
+| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 68.4% of the die in fourteen draws (target 90%, missed; run record DRC seed probes over layout 8, commit b03d91a) |
 | power (workload, SS) | below 1.0 in 1.1 | 79.8 mW | 79.69 mW |
 | cell area | below 1.0 in 1.1 | 16,984 um2 | 16,401 um2 |
 | cells without taps, fill and decap | at most 110,000 in 1.1 | 116,523 | 105,080 |
