@@ -1,57 +1,87 @@
 #!/usr/bin/env python3
-"""Area of the die that the sign-off command's DRC draws covered, read from the window files of each run."""
+"""Windows of the die that the sign-off command's DRC draws covered, read from the window files of each run."""
 import argparse
+import concurrent.futures
 import glob
 import json
+import math
 import os
 
 import klayout.db as db
+import numpy
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
-parser.add_argument("--json", metavar="FILE", help="also write each run's windows (left, bottom, right, top in um) to FILE")
-parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
-args = parser.parse_args()
-
-die_area = args.die[0] * args.die[1]
+WINDOW_UM = 10.0
+NEAR_UM = 1.0
+TAP_SHAPES = 100
 
 
-def region(boxes):
-    merged = db.Region()
-    for left, bottom, right, top in boxes:
-        merged.insert(db.Box(round(left * 1000), round(bottom * 1000), round(right * 1000), round(top * 1000)))
-    return merged.merged()
+def grid(gds):
+    """The die's windows over the top cell, ten micrometres or a little less on each side, and the die."""
+    layout = db.Layout()
+    layout.read(gds)
+    die = layout.top_cell().dbbox()
+    columns = math.ceil(die.width() / WINDOW_UM)
+    lines = math.ceil(die.height() / WINDOW_UM)
+    width = die.width() / columns
+    height = die.height() / lines
+    windows = [db.DBox(die.left + column * width, die.bottom + line * height,
+                       die.left + (column + 1) * width, die.bottom + (line + 1) * height)
+               for line in range(lines) for column in range(columns)]
+    return windows, die
 
 
-seen = {}
-for folder in args.runs:
-    files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
-    if not files:
-        raise SystemExit(f"no window files in {folder}")
-    boxes = set()
-    for name in files:
-        layout = db.Layout()
-        layout.read(name)
-        top = layout.top_cell()
-        # a window keeps every shape that touches it, so straps and rails run on past its edges;
-        # a layer that spans the window, clipped to it with its edge shapes, gives the window's place
-        boxes_by_layer = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
-        boxes_by_layer = [box for box in boxes_by_layer if not box.empty()]
-        if not boxes_by_layer:
-            raise SystemExit(f"{name} holds no window")
-        spanning_x = [box for box in boxes_by_layer if 9 <= box.width() <= 12.5] or boxes_by_layer
-        spanning_y = [box for box in boxes_by_layer if 9 <= box.height() <= 12.5] or boxes_by_layer
-        across = min(spanning_x, key=lambda box: box.width())
-        upward = min(spanning_y, key=lambda box: box.height())
-        window = db.DBox(across.left, upward.bottom, across.right, upward.top)
-        boxes.add((round(window.left, 2), round(window.bottom, 2), round(window.right, 2), round(window.top, 2)))
-    seen[folder] = boxes
-    area = region(boxes).area() * 1e-6
-    print(f"{folder}: {len(files)} window files, {len(boxes)} distinct, {area:.0f} um2 ({100.0 * area / die_area:.1f}% of the die)")
+def place(name, windows):
+    """Index of the window that a window file was cut for.
 
-every = set().union(*seen.values())
-area = region(every).area() * 1e-6
-print(f"together: {len(every)} distinct windows, {area:.0f} um2 of {die_area:.0f} um2 ({100.0 * area / die_area:.1f}% of the die)")
-if args.json:
-    with open(args.json, "w") as out:
-        json.dump({folder: sorted(boxes) for folder, boxes in seen.items()}, out, indent=1)
+    The file keeps whole every shape that touches the window or comes within a micrometre of it, so straps and
+    wires run on past its edges. The window is the one that all of its shapes, or nearly all, come close to."""
+    layout = db.Layout()
+    layout.read(name)
+    top = layout.top_cell()
+    boxes = [instance.dbbox() for instance in top.each_inst()]
+    for index in layout.layer_indexes():
+        boxes += [shape.dbbox() for shape in top.shapes(index).each()]
+    if not boxes:
+        raise SystemExit(f"{name} holds no shape")
+    shapes = numpy.array([[box.left, box.bottom, box.right, box.top] for box in boxes])
+    near = []
+    for window in windows:
+        zone = window.enlarged(NEAR_UM, NEAR_UM)
+        near.append(int(numpy.count_nonzero((shapes[:, 0] <= zone.right) & (shapes[:, 2] >= zone.left)
+                                            & (shapes[:, 1] <= zone.top) & (shapes[:, 3] >= zone.bottom))))
+    # the file may also hold the nearest tap cell, from outside the window
+    fitting = [at for at in range(len(windows)) if len(boxes) - near[at] <= TAP_SHAPES]
+    if len(fitting) != 1:
+        best = sorted(range(len(windows)), key=lambda at: near[at], reverse=True)[:3]
+        raise SystemExit(f"{name} fits {len(fitting)} windows: {len(boxes)} shapes, {[(at, near[at]) for at in best]} near the best")
+    return fitting[0]
+
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True, help="the GDS that the runs checked")
+    parser.add_argument("--json", metavar="FILE", help="also write each run's windows (left, bottom, right, top in um) to FILE")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("runs", nargs="+", help="drc folders of sign-off runs")
+    args = parser.parse_args()
+
+    windows, die = grid(args.gds)
+    seen = {}
+    for folder in args.runs:
+        files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not files:
+            raise SystemExit(f"no window files in {folder}")
+        with concurrent.futures.ProcessPoolExecutor(args.jobs) as pool:
+            placed = set(pool.map(place, files, [windows] * len(files)))
+        if len(placed) != len(files):
+            raise SystemExit(f"{folder}: {len(files)} window files on only {len(placed)} windows")
+        seen[folder] = placed
+        print(f"{folder}: {len(placed)} windows ({100.0 * len(placed) / len(windows):.1f}% of the die's {len(windows)})")
+
+    every = set().union(*seen.values())
+    print(f"together: {len(every)} of the die's {len(windows)} windows ({100.0 * len(every) / len(windows):.1f}% of the die)")
+    if args.json:
+        with open(args.json, "w") as out:
+            runs = {folder: [[round(value, 3) for value in (windows[at].left, windows[at].bottom, windows[at].right, windows[at].top)]
+                             for at in sorted(placed)] for folder, placed in seen.items()}
+            json.dump({"generated by": "flow/checks/drc_windows.py --json", "runs": runs}, out, indent=1)
