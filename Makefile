@@ -114,6 +114,23 @@ view-timing:
 	python3 flow/checks/view_timing.py --results $(BUILD_DIR)/view_timing --signoff $(BUILD_DIR)/signoff/$(DESIGN)/report.json \
 	  --flow $(BUILD_DIR)/reports/final.rpt --tolerance $(VIEW_TIMING_TOLERANCE) 2>&1 | tee $(BUILD_DIR)/logs/view_timing.log
 
+# the flow's DRC deck on the windows of layout 8 that no sign-off draw covered, with the macros' LEF pins
+# drawn in; the control puts a 10 nm wide M3 bar into one of them and must fail on it
+DRC_DRAWN ?= runs/drc_windows_layout8.json
+DRC_CONTROL_AT ?= 30.5 150.5
+DRC_UNDRAWN = python3 flow/checks/drc_undrawn.py --gds $(BUILD_DIR)/$(DESIGN).gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+.PHONY: drc-undrawn
+drc-undrawn: $(BUILD_DIR)/$(DESIGN).gds flow/checks/drc_undrawn.py $(DRC_DRAWN)
+	@mkdir -p $(BUILD_DIR)/logs
+	$(DRC_UNDRAWN) --at $(DRC_CONTROL_AT) --fault $(DRC_CONTROL_AT) --jobs 1 --out $(BUILD_DIR)/drc_control \
+	  > $(BUILD_DIR)/logs/drc_control.log 2>&1 && { echo "drc-undrawn: the control passed"; exit 1; } || true
+	@grep -q '^MARKER M3.W.1 at \[$(word 1,$(DRC_CONTROL_AT))' $(BUILD_DIR)/logs/drc_control.log \
+	  || { echo "drc-undrawn: the control's M3 bar was not reported"; exit 1; }
+	@echo "drc-undrawn: the control's M3 bar is reported"
+	$(DRC_UNDRAWN) --drawn $(DRC_DRAWN) --jobs $(THREADS) --out $(BUILD_DIR)/drc_undrawn 2>&1 | tee $(BUILD_DIR)/logs/drc_undrawn.log
+
 # continuous integration: the flow through global placement, which stops on an unconstrained endpoint,
 # an illegal macro or an unconnected supply; a constraint that matches nothing is caught here
 ci-flow: place
@@ -194,7 +211,7 @@ ci:
 SIGNOFF_FLAGS ?=
 signoff: gds views picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
-	$(MAKE) scan-check reset-x-check reset-paths targets slvt macro-clocks view-timing
+	$(MAKE) scan-check reset-x-check reset-paths targets slvt macro-clocks view-timing drc-undrawn
 
 # proof that the tie contexts' age counter changes no output of the block (mutant 26 of the sign-off's
 # draw lies there), in two halves, the tie port and the register interface; each has a negative control that must fail
