@@ -336,7 +336,7 @@ What stays open in the release, or was found weak by a probe or by reasoning, is
 - Mutant 26 of the sign-off's mutant check survives: bit 2 of a tie context's age counter stuck at 0 in the first tie port (``tie_port.sv``, the age update). No test can catch it, since it changes no output of the block. ``make prove-age`` (part of ``make ci``) proves it by k-induction in two halves, from reset and with every other input free: a level-0 tie port whose waiting-context age is replaced by a free value gives the same outputs as the RTL, and the same refetch latency wherever the probe reports a step that did not wait; and the register interface gives the same outputs when the latency differs only where the probe reports a step that waited. Each half has a negative control that fails on an output, as it must. That the probe runs from the tie port straight into the register interface is read from the RTL (``merge_tree.sv``, ``bwt_engine.sv``). The sign-off command's own equivalence proof did not decide within its time, so its mutant check still counts the mutant as a survivor (29 of 30 caught; the bar is 26).
 - One branch of the APB bus interface is never taken: a new access that starts while the previous acknowledge is still seen high. A probe in a copy of the testbench saw the core drop its acknowledge 2.4 to 3.5 ns after the request fell, inside one ``pclk`` cycle, so back-to-back transfers at the specified clocks do not reach it. This is reasoning from that probe, not a proof.
 - Paths that touch the SRAMs rest on typical-only macro views with a 10% derate, so their timing is an estimate. The banks are clocked 28 to 55 ps after the registers around them at SS on layout 8, and their address paths are among the worst setup paths (Specification, Clock tree). The SRAM pins take 398 hold buffers (80 at the banks, 318 at the leaf RAMs).
-- DRC ran on draws of the sign-off command's windows of 10 um, each a fifth of the die. Layout 8 was drawn fourteen times, all passing, and the draws together cover 68.4% of the die, short of the 90% that release 1.1 asks for. The draw is weighted towards windows with cells, so the text bank rows, which are black boxes to the deck, and the die's west and east edges are seldom drawn: the windows of 41 seeds together cover only 77.6% of the die, and the command takes no list of windows and no run over the whole die, so the item is open as the tool's (run record DRC seed probes over layout 8). The other 31.6% of the die has no DRC result: a whole-die run of the flow's own deck, started as the project's stand-in, did not finish within the session, so no own check stands in for it yet. The SRAMs are black boxes in DRC and LVS.
+- DRC ran on draws of the sign-off command's windows of 10 um, each a fifth of the die. Layout 8 was drawn sixteen times, all passing, and the draws together cover 413 of the die's 551 windows (75.0%), short of the 90% that release 1.1 asks for. The draw is weighted towards windows with cells, so the text bank rows, which are black boxes to the deck, and the die's west and east edges are seldom drawn: the windows of 41 seeds together cover only 458 windows (83.1%), and the command takes no list of windows and no run over the whole die, so the item is open as the tool's. The project's own check, ``make drc-undrawn``, runs the flow's KLayout deck on the other 138 windows, each cut with 1 um of layout around it, the taps within 31 um and the macros' LEF pins, and passes with no marker beyond the sixteen rules that the draws report as stock. It judges no marker of those rules and none inside a macro's outline on M1 to M4, where the macros' own edge pins lie 24 nm from their power stripes (run record DRC of the undrawn windows of layout 8). The SRAMs are black boxes in DRC and LVS.
 - Layout 8 holds 1,905 hold buffers, 551 of them on scan inputs and 866 behind the fabric port's inputs. After the clock tree, the setup repair still sizes the whole design (16,149 cells on layout 8, 9,237 of them to another threshold voltage), because the repair of failing paths alone left the tree's estimate misses of up to 89 ps in place (run record Hold buffers, timing buffers and bank clocks, layout 8).
 - The reset case of a stray old write (the router's endpoint must also hold new requests until the old writes have finished) is modelled in the testbench but cannot be told apart there, because the old reads outlast the old writes. A presetn that splits the bus interface between two edges cannot be simulated at zero delay; the reset path check and the timed paths from the synchronizers' last stage stand for it.
 - The router property that an accepted write is visible before a later completion (Design review, finding 16) is an integration requirement that no test here can observe.

@@ -276,3 +276,13 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      -
      - 015-drc-seed-probes-layout-8
+   * - layout 8 rebuilt on an empty build folder; full DRC draws of seeds 36 and 37; windows of 41 seeds placed on the die's grid; ``make drc-undrawn`` on the 138 undrawn windows with its control, and the same check on the windows of seed 36
+     - 39e752f, 0a712dc, 3023141
+     - drc only (PARTIAL, each full draw PASS); own check on the undrawn windows PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 016-drc-undrawn-windows-layout-8

@@ -22,7 +22,7 @@ Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--re
 | throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | 12,631 cycles |
 | static IR drop | at most 2% per rail | 1.24% | 1.24% |
 | starting utilization, outline | 52%, 1.5 : 1 | 52.1%, 283.12 x 188.73 um | same outline |
-| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 68.4% of the die in fourteen draws (target 90%, missed; run record DRC seed probes over layout 8, commit b03d91a) |
+| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 75.0% of the die in sixteen draws (target 90%, missed); the other 25.0% passes the own check `make drc-undrawn` (run record DRC of the undrawn windows of layout 8, commit 3023141) |
 | power (workload, SS) | below 1.0 in 1.1 | 79.8 mW | 79.69 mW |
 | cell area | below 1.0 in 1.1 | 16,984 um2 | 16,401 um2 |
 | cells without taps, fill and decap | at most 110,000 in 1.1 | 116,523 | 105,080 |
@@ -40,7 +40,7 @@ Each is described in Integration notes, Open items and known weaknesses.
 - Mutant 26 survives sign-off's mutant check (29 of 30 caught, bar 26); an own proof shows it changes no output.
 - One branch of the APB bus interface is never taken at the specified clocks.
 - SRAM paths rest on typical-only macro views; the banks are clocked 28 to 55 ps after their registers.
-- DRC drew 68.4% of layout 8 in fourteen draws, short of the 90% asked for 1.1; the sign-off command's draw, weighted towards windows with cells, reaches only 77.6% over 41 seeds, so the item is listed in `tb/pending` as the tool's (run record DRC seed probes over layout 8); the rest of the die has no DRC result, and no own check stands in for it yet (a whole-die run of the flow's deck did not finish).
+- DRC draws cover 75.0% of layout 8 (413 of 551 windows in sixteen draws), short of the 90% asked for 1.1. The sign-off command's draw, weighted towards windows with cells, reaches only 83.1% (458 windows) over 41 seeds, so the item is listed in `tb/pending` as the tool's. The project's own check `make drc-undrawn` runs the flow's deck on the other 138 windows and passes; it judges no stock rule and nothing inside the macros on M1 to M4 (run record DRC of the undrawn windows of layout 8).
 - 1,905 hold buffers remain; the setup repair after the clock tree still sizes the whole design.
 - A stray old write after a core reset cannot be told apart in the testbench; a split `presetn` cannot be simulated.
 - The router property of Design review, finding 16 cannot be observed here.
@@ -60,7 +60,7 @@ The test command, which CI runs from an empty build folder, is
 
 It runs the sign-off command's function checks, synthesis and the flow through global placement, equivalence of the placed netlist, the early constraint and tap checks, the floorplan and scan targets, the reset path check and the age proof, each branch logged in `build/logs`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs the sign-off command (`SIGNOFF_FLAGS=--release` applies the release bars) and then the project's own checks. `make gds views picture` builds the hand-off views into `build/views` and the layout picture; `make added-cells` and `make macro-clocks` count the cells that layout adds and report the macros' clock pins. Single stages are `make synth floorplan pdn place cts route eco finish`; a stage is redone when the content of its inputs changes. `build/` is never committed.
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs the sign-off command (`SIGNOFF_FLAGS=--release` applies the release bars) and then the project's own checks. `make gds views picture` builds the hand-off views into `build/views` and the layout picture; `make added-cells` and `make macro-clocks` count the cells that layout adds and report the macros' clock pins, and `make drc-undrawn` runs the flow's DRC deck on the windows that no sign-off draw covered. Single stages are `make synth floorplan pdn place cts route eco finish`; a stage is redone when the content of its inputs changes. `build/` is never committed.
 
 ## Tools
 
