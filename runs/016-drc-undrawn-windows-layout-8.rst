@@ -101,7 +101,7 @@ Undrawn windows
      M4.S.3: 1206 markers inside macro outlines on layers that the macros obstruct, not judged
    DRC UNDRAWN PASS
 
-The 70,335 stock markers lie in 12 of the 16 stock rules, 33,352 of them in ``V7.M8.AUX.2``. No marker of another rule lies in any of the 138 windows, so there was nothing to fix. A first run of the same windows, before the script took the shared grid from ``drc_windows.py``, gave the same figures.
+The 70,335 stock markers lie in 12 of the 16 stock rules, 33,352 of them in ``V7.M8.AUX.2``. No marker of another rule lies in any of the 138 windows, so there was nothing to fix. A first run of the same windows, before the script took its grid from ``drc_windows.py``, gave the same figures.
 
 What was not checked
 --------------------
