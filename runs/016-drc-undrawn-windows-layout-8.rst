@@ -110,3 +110,4 @@ What was not checked
 - The stand-in judges no marker of the sixteen stock rules and no marker inside a macro's outline on M1 to M4; a fault of a wire's last 24 nm on a macro pin would not be seen.
 - The macros are their LEF pins only, as in the command's draws; their obstructions are not drawn, so spacing from routing to a macro's edge is checked only at its pins.
 - The deck's own rule set is the only rule set; rules that the deck does not code are not checked anywhere.
+- ``runs/drc_windows_layout8.json`` holds the draws of layout 8 only; for any other layout the draws' windows must be placed again, or ``make drc-undrawn`` checks the wrong windows.
