@@ -127,3 +127,70 @@ A second reading of the plan and the requirements, with nothing run, raised four
      - serious
      - Each reset synchronizer has two plain stages behind its clearing stages, and every register takes its reset from the last one, so a reset asserts at a clock edge for the whole domain and its paths are timed. The asynchronously asserted copy only gates the ready, credit and ``apb_pready`` outputs. The core reset is built the same way.
      - own reset path check on the synthesized netlist (no path from ``rst_n`` or ``presetn`` reaches a register's data input), the sign-off slack check on the paths from the last stage, and ``apb_reset`` (writes cut off by presetn at several offsets leave either the old or the whole new value)
+
+ECO 1
+-----
+
+The plan of functional ECO 1 (Functional ECO 1) was reviewed once before its RTL patch, by a reviewer who had only the requirements, the Specification and the plan and who worked the first completion after a core reset, back-to-back blocks, an error completion between two blocks, a held completion credit and scan shift through it. Two of the serious cases rested on facts of 1.1 that the plan did not state, and the plan now states them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Two descriptors are buffered. One block stamp, loaded when a descriptor is taken, counts the second block from the first one's completion, and an error descriptor behind a good block would carry the good block's time.
+     - serious as read
+     - None needed in the RTL: each buffered descriptor keeps its own acceptance count in 1.1 (``desc_stamp``, ``tail_stamp``), which the control unit copies when it takes it. The plan and Interface, Completion link say so.
+     - completion check on every completion of every run, with descriptors queued behind running blocks in ``lengths``, ``stalls``, ``refetch`` and ``errors``; a mutant that loses the waiting descriptor's stamp fails seven runs
+   * - E2
+     - LAST_CYCLES loads a difference formed one cycle after the field's, so the two differ by one on every completion.
+     - serious as read
+     - None needed: the field and ``done_cycles`` load the same count at the same edge, and LAST_CYCLES loads ``done_cycles`` at the next. The plan states the edges.
+     - read of LAST_CYCLES after each completion; mutants that put LAST_CYCLES one above the field or one completion behind fail every run
+   * - E3
+     - "From acceptance to ``cmpl_valid``" can be read as e - a or e - a + 1.
+     - minor
+     - Interface, Completion link defines the count as e - a and names both cycles.
+     - 32-bit compare in the completion check; a mutant with the field one high fails every run
+   * - E4
+     - Two error completions 2 cycles apart, and a read started after the first returns the second one's count.
+     - minor
+     - Interface states that a read returns what LAST_CYCLES holds when the core serves the access. The testbench accepts the field of that completion or of a later one, and the ``errors`` run holds the next completion credit until the read has returned, so that each read sees exactly one completion.
+     - every run reads LAST_CYCLES after each completion (13 reads in ``errors``, each with no later completion in flight)
+   * - E5
+     - A completion that holds a credit as ``rst_n`` falls is still sent before the core registers enter reset, and LAST_CYCLES is then cleared.
+     - minor
+     - Unchanged from 1.1. Interface says that LAST_CYCLES keeps the count until the next completion or core reset. The queue manager's endpoint is in reset then.
+     - ``core_reset``
+   * - E6
+     - Copied registers under new names have no partner in the RTL, and equivalence fails.
+     - minor
+     - Registers keep their names: the 32 completion registers exist in layout 8, and registers that the ECO adds take the resynthesized netlist's names.
+     - sign-off equivalence and RTL checks of the ECO configuration
+   * - E7
+     - 32 flops stitched one by one behind their nearest scan flops break up to 32 shift connections, and one behind the APB segment would sit ahead of the lockup latch.
+     - minor
+     - The completion registers keep their places in the chains. Registers that the ECO adds form one segment behind a core-domain scan flop whose output feeds the next scan input directly and is no synchronizer's first stage. Hold is repaired after it.
+     - ``make scan-check`` on the ECO netlist; sign-off crossings and hold in both modes
+   * - E8
+     - 32 clock pins on one leaf net double its load, and cone inputs joined at the root of the reset tree load a net that reaches every register.
+     - minor
+     - A leaf net takes at most four new registers, and a cone input on a register's output joins the nearest branch of that output's buffer tree.
+     - sign-off clock slew, skew and hold on the ECO layout
+   * - E9
+     - A tie shared by bits 31 and 32 of ``cmpl_data`` is removed and bit 31 floats.
+     - minor
+     - Layout 8 has no ties on these bits. Only logic that is left with no load is removed.
+     - sign-off structure (no undriven net)
+   * - E10
+     - No test reaches a count of 2^18, so bits 63:50 of the field never toggle and a mutant there survives.
+     - minor
+     - Listed as a weakness. It was so in 1.1, where the bits were constant.
+     - sign-off coverage and mutants of the ECO configuration
+
+After the review the count's subtraction and its wire to the completion register at the north edge missed the clock by 153 ps in one cycle (run record ECO 1). The RTL patch therefore registers the count beside the counter, with a stamp one below ``block_stamp`` that is loaded with it, which adds 64 registers. The interface and the cases above are unchanged, and this change was not reviewed again.

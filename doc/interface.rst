@@ -140,9 +140,13 @@ A completion is one 64-bit flit, transferred in one cycle with cmpl_valid high. 
    * - 31:28
      - number of passes P (0 when the status is not 0)
    * - 63:32
-     - 0
+     - cycle count of the block, as LAST_CYCLES (release 1.2; 0 in releases 1.0 and 1.1)
 
 The completion of a block is sent only after every write of the block has been accepted.
+
+From release 1.2 on, bits 63:32 carry the block's cycle count, e - a modulo 2^32, where a is the cycle in which the descriptor is accepted (its second flit is transferred) and e the cycle in which ``cmpl_valid`` is high. Throughput counts cycles the same way. Every descriptor keeps its own acceptance cycle while it waits in the engine's buffer behind a running block, so the waiting time is counted. Every completion carries the count, one with status 1 or 2 too, and a completion that waits for a credit carries the count of the cycle in which ``cmpl_valid`` is high.
+
+LAST_CYCLES takes the same value at the rising edge of ``clk`` that ends the cycle in which ``cmpl_valid`` is high, and keeps it until the next completion or core reset. An APB read returns the value that LAST_CYCLES holds when the core serves the access, which is two or more rising edges of clk after the access's setup phase. A read that starts after a completion therefore returns the field of that completion, or of a later one sent while the access crosses into the core.
 
 Block processing
 ----------------
@@ -196,7 +200,7 @@ The registers are in the core clock domain. The APB bus interface carries each a
      - LAST_CYCLES
      - RO
      - 0
-     - cycles from descriptor accepted to completion of the last block
+     - cycle count of the last completion, equal to its bits 63:32 (Completion link)
    * - 0x010
      - SCRATCH_A_LO
      - RW
