@@ -6,6 +6,8 @@ SYNTH ?= gatesyn
 LAYOUT ?= laypnr -threads $(THREADS) -exit
 # repair options of the layout tool's own, which the stage scripts source
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+# the same for the ECO on a routed layout
+ECO_HOOKS ?= tools/eco_hooks.tcl
 SIMULATE ?= poppy sim -nospecify --threads $(THREADS)
 EQUIV ?= eqcheck
 
@@ -100,3 +102,15 @@ refetch-netlist: $(BENCH_FILES) flow/checks/refetch_table.py
 	python3 flow/checks/refetch_table.py --files $(REFETCH_NETLIST) --bench $(BENCH_FILES) --models $(CELL_MODELS) \
 	  --macros $(MACRO_MODELS) --simulate "$(SIMULATE) -f {files} --top {top}" --out $(BUILD_DIR)/refetch/netlist \
 	  --log $(BUILD_DIR)/refetch/netlist/simulation.log --table $(BUILD_DIR)/views/refetch_netlist.csv --limit $(REFETCH_LIMIT)
+
+# registers whose next state differs between layout 8's synthesized netlist and the resynthesized
+# patched RTL, compared register by register, a new register against a partner with a constant input;
+# the checker runs in the real folder, inputs below it
+ECO1_DIFF_DIR = $(realpath $(BUILD_DIR))/eco1/diff
+$(ECO1_DIR)/registers.txt: $(NETLIST) $(ECO1_NETLIST) tools/eco_diff.yaml tools/eco_registers.py eco/partner_registers.py eco/gate_patch.py
+	rm -rf $(ECO1_DIFF_DIR) && mkdir -p $(ECO1_DIFF_DIR)/in
+	python3 eco/partner_registers.py --frozen $(NETLIST) --patched $(ECO1_NETLIST) --top $(DESIGN) --out $(ECO1_DIFF_DIR)/in/frozen.v
+	cp $(ECO1_NETLIST) $(ECO1_DIFF_DIR)/in/patched.v
+	sed -e "s|@LIBS@|[$(EQUIV_LIBS)]|" -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|' tools/eco_diff.yaml > $(ECO1_DIFF_DIR)/job.yaml
+	cd $(ECO1_DIFF_DIR) && $(EQUIV) --config job.yaml > diff.log 2>&1; test $$? -le 2 || { tail -5 diff.log; exit 1; }
+	python3 tools/eco_registers.py $(ECO1_DIFF_DIR)/report.json $@
