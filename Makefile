@@ -13,6 +13,12 @@ KLAYOUT ?= klayout
 SCAN ?= 1
 OPENROAD ?= openroad
 
+# functional ECO 1 on layout 8, built under layout 8's folder
+ECO1_DIR = $(BUILD_DIR)/eco1
+ECO1_SRC = $(ECO1_DIR)/src
+ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_bench.patch
+ECO1_NETLIST = $(ECO1_DIR)/synth/$(DESIGN).v
+
 # the synthesis and layout tools, by name and options
 -include tools/tools.mk
 
@@ -70,7 +76,7 @@ $(BUILD_DIR)/$(DESIGN).gds: $(BUILD_DIR)/finish.stamp flow/gds_merge.py
 # the floorplan of the final layout: rows, placed cells, macros and pin channels, without wires
 picture: $(BUILD_DIR)/$(DESIGN).png
 $(BUILD_DIR)/$(DESIGN).png: $(BUILD_DIR)/finish.stamp flow/layout_image.py
-	$(KLAYOUT) -zz -r flow/layout_image.py -rd def=$(BUILD_DIR)/final.def -rd image=$@ \
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd def=$(BUILD_DIR)/final.def -rd image=$@ $(if $(PICTURE_MARK),-rd mark=$(PICTURE_MARK)) \
 	  -rd platform=$(PLATFORM_DIR) -rd lef_dir=$(BUILD_DIR)/lef 2>&1 | grep -v 'No mapping for layer' | tee $(BUILD_DIR)/logs/picture.log
 
 # a stage's picture, from its DEF
@@ -117,6 +123,7 @@ view-timing:
 # the flow's DRC deck on the windows of layout 8 that no sign-off draw covered, with the macros' LEF pins
 # drawn in; the control puts a 10 nm wide M3 bar into one of them and must fail on it
 DRC_DRAWN ?= runs/drc_windows_layout8.json
+DRC_SELECT ?= --drawn $(DRC_DRAWN)
 DRC_CONTROL_AT ?= 30.5 150.5
 DRC_UNDRAWN = python3 flow/checks/drc_undrawn.py --gds $(BUILD_DIR)/$(DESIGN).gds --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -129,7 +136,7 @@ drc-undrawn: $(BUILD_DIR)/$(DESIGN).gds flow/checks/drc_undrawn.py $(DRC_DRAWN)
 	@grep -q '^MARKER M3.W.1 at \[$(word 1,$(DRC_CONTROL_AT))' $(BUILD_DIR)/logs/drc_control.log \
 	  || { echo "drc-undrawn: the control's M3 bar was not reported"; exit 1; }
 	@echo "drc-undrawn: the control's M3 bar is reported"
-	$(DRC_UNDRAWN) --drawn $(DRC_DRAWN) --jobs $(THREADS) --out $(BUILD_DIR)/drc_undrawn 2>&1 | tee $(BUILD_DIR)/logs/drc_undrawn.log
+	$(DRC_UNDRAWN) $(DRC_SELECT) --jobs $(THREADS) --out $(BUILD_DIR)/drc_undrawn 2>&1 | tee $(BUILD_DIR)/logs/drc_undrawn.log
 
 # continuous integration: the flow through global placement, which stops on an unconstrained endpoint,
 # an illegal macro or an unconnected supply; a constraint that matches nothing is caught here
@@ -182,6 +189,8 @@ CI_LOGS = $(BUILD_DIR)/logs/ci-function.log $(BUILD_DIR)/logs/ci-layout.log
 
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci -j $(CI_FUNCTION_JOBS)
+	$(MAKE) eco1-src
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO1_DIR)/signoff-ci -j $(CI_FUNCTION_JOBS)
 	$(MAKE) prove-age
 
 ci-layout:
@@ -212,6 +221,9 @@ SIGNOFF_FLAGS ?=
 signoff: gds views picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) scan-check reset-x-check reset-paths targets slvt macro-clocks view-timing drc-undrawn
+	$(MAKE) eco1-views
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j 6 $(SIGNOFF_FLAGS) --out $(ECO1_DIR)/signoff/$(DESIGN)
+	$(MAKE) eco1-checks
 
 # proof that the tie contexts' age counter changes no output of the block (mutant 26 of the sign-off's
 # draw lies there), in two halves, the tie port and the register interface; each has a negative control that must fail
@@ -232,3 +244,63 @@ clean-layout:
 	rm -f $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).*) $(BUILD_DIR)/$(DESIGN).gds $(BUILD_DIR)/$(DESIGN).png
 
 FORCE:
+
+# functional ECO 1 on layout 8: the RTL and bench patches applied to a copy under the build folder, the
+# gate patch from the resynthesized copy, the layout script on layout 8's database, and the views and
+# own checks of layout 8 run again on the ECO's folder; make never rebuilds a stage there, only the ECO
+ECO1_MAKE = $(MAKE) --no-print-directory -o $(ECO1_DIR)/finish.stamp BUILD_DIR=$(ECO1_DIR) \
+  DESIGN_JSON=$(ECO1_SRC)/design.json NETLIST=$(ECO1_NETLIST)
+.PHONY: eco1 eco1-src eco1-synth eco1-views eco1-checks eco1-signoff
+
+eco1-src: $(ECO1_SRC)/design.json
+$(ECO1_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES)
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
+	  design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO1_SRC) $@.new
+	mv $@.new $@
+
+eco1-synth: $(ECO1_SRC)/design.json
+	$(ECO1_MAKE) synth
+
+# the changed registers' cones, from the resynthesized netlist
+ECO1_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+$(ECO1_DIR)/gate_patch.json: $(ECO1_DIR)/registers.txt eco/gate_patch.py
+	python3 eco/gate_patch.py --netlist $(ECO1_NETLIST) --top $(DESIGN) $(addprefix --lef ,$(ECO1_LEFS)) \
+	  --registers $(ECO1_DIR)/registers.txt --out $@ --tcl $(ECO1_DIR)/gate_patch.tcl
+
+# the layout ECO, redone when the content of its inputs changes
+eco1_inputs = $(BUILD_DIR)/finish.stamp $(ECO1_DIR)/gate_patch.json $(ECO1_DIR)/gate_patch.tcl eco/eco1.tcl $(ECO_HOOKS) $(FLOW_SCRIPTS) $(SDC_FILE)
+$(ECO1_DIR)/eco1.inputs: FORCE $(ECO1_DIR)/gate_patch.json $(BUILD_DIR)/finish.stamp
+	@mkdir -p $(ECO1_DIR)/logs
+	@md5sum $(eco1_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_DIR)/finish.stamp: $(ECO1_DIR)/eco1.inputs
+	rm -f $(ECO1_DIR)/$(DESIGN).gds $(ECO1_DIR)/$(DESIGN).png
+	ECO_DIR=$(ECO1_DIR) GATE_PATCH=$(ECO1_DIR)/gate_patch.tcl ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT) eco/eco1.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1.log
+	cp $< $@
+	cp $< $(ECO1_DIR)/final.stamp
+
+eco1: $(ECO1_DIR)/finish.stamp
+
+# GDS, views and the picture with the ECO's cells marked, by layout 8's recipes on the ECO's folder
+eco1-views: eco1
+	$(ECO1_MAKE) gds views picture PICTURE_MARK=eco1
+
+# the own checks of layout 8 on the ECO's layout and patched RTL; the floorplan targets are left out,
+# because the ECO moves no start cell. DRC: the windows that the ECO's cells and rerouted wires touch,
+# less those that the ECO's sign-off draws covered, go to the flow's deck
+eco1-checks: eco1-views
+	$(ECO1_MAKE) scan-check reset-x-check reset-paths slvt macro-clocks view-timing
+	python3 flow/checks/drc_windows.py --gds $(ECO1_DIR)/$(DESIGN).gds --json $(ECO1_DIR)/drc_draws.json \
+	  --jobs $(THREADS) $(ECO1_DIR)/signoff/$(DESIGN)/drc 2>&1 | tee $(ECO1_DIR)/logs/drc_draws.log
+	python3 eco/eco_windows.py --def $(ECO1_DIR)/final.def --gds $(ECO1_DIR)/$(DESIGN).gds \
+	  --cells $(ECO1_DIR)/reports/added_cells.txt --nets $(ECO1_DIR)/reports/rerouted_nets.txt \
+	  --drawn $(ECO1_DIR)/drc_draws.json --out $(ECO1_DIR)/drc_windows_undrawn.json 2>&1 | tee $(ECO1_DIR)/logs/eco_windows.log
+	$(ECO1_MAKE) drc-undrawn DRC_DRAWN=$(ECO1_DIR)/drc_windows_undrawn.json DRC_SELECT="--only $(ECO1_DIR)/drc_windows_undrawn.json"
+

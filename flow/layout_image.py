@@ -1,4 +1,4 @@
-# klayout -zz -r layout_image.py -rd def=FILE -rd image=FILE -rd platform=DIR [-rd lef_dir=DIR] [-rd routing=1]
+# klayout -zz -r layout_image.py -rd def=FILE -rd image=FILE -rd platform=DIR [-rd lef_dir=DIR] [-rd routing=1] [-rd mark=PREFIX]
 import glob
 import os
 import re
@@ -8,6 +8,8 @@ import pya
 def_file = globals()["def"]
 show_routing = globals().get("routing", "0") == "1"
 width = int(globals().get("width", "1000"))
+# instances whose names start with this prefix are drawn in red, grown so that single cells show
+mark = globals().get("mark", "")
 
 # the flow's copies of macro LEFs take the place of the kit's
 lef_dir = globals().get("lef_dir", "")
@@ -29,6 +31,8 @@ config.produce_placement_blockages = True
 config.produce_obstructions = False
 config.produce_special_routing = False
 config.produce_routing = show_routing
+if mark:
+    config.instance_property_name = 1
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -38,6 +42,7 @@ top = layout.top_cell()
 rows = pya.Region()
 cells = pya.Region()
 macros = pya.Region()
+marked = pya.Region()
 row_pattern = re.compile(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
 units = 1000.0
 row_height = 270
@@ -71,13 +76,16 @@ for inst in top.each_inst():
         macros.insert(box)
     else:
         cells.insert(box)
+    if mark and str(inst.property(1) or "").startswith(mark):
+        marked.insert(box.enlarged(round(0.8 / layout.dbu)))
 
 layers = {}
-for key, number in (("rows", 900), ("cells", 901), ("macros", 902)):
+for key, number in (("rows", 900), ("cells", 901), ("macros", 902), ("marked", 903)):
     layers[key] = layout.layer(pya.LayerInfo(number, 0, key))
 top.shapes(layers["rows"]).insert(rows.merged())
 top.shapes(layers["cells"]).insert(cells.merged())
 top.shapes(layers["macros"]).insert(macros)
+top.shapes(layers["marked"]).insert(marked.merged())
 top.clear_insts()
 
 view = pya.LayoutView()
@@ -90,6 +98,7 @@ view.clear_layers()
 
 # layer name, fill colour, frame colour, dither pattern (0 solid, 1 hollow), the topmost first
 styles = [
+    ("marked", 0xd62728, 0x8b0000, 0),
     ("M4.PIN", 0x000000, 0x000000, 0),
     ("M5.PIN", 0x000000, 0x000000, 0),
     ("macros", 0x6b6b6b, 0x202020, 0),
