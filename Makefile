@@ -250,7 +250,7 @@ FORCE:
 # own checks of layout 8 run again on the ECO's folder; make never rebuilds a stage there, only the ECO
 ECO1_MAKE = $(MAKE) --no-print-directory -o $(ECO1_DIR)/finish.stamp BUILD_DIR=$(ECO1_DIR) \
   DESIGN_JSON=$(ECO1_SRC)/design.json NETLIST=$(ECO1_NETLIST)
-.PHONY: eco1 eco1-src eco1-synth eco1-views eco1-checks eco1-signoff
+.PHONY: eco1 eco1-src eco1-synth eco1-views eco1-checks
 
 eco1-src: $(ECO1_SRC)/design.json
 $(ECO1_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES)
@@ -263,7 +263,8 @@ $(ECO1_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCH
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO1_SRC) $@.new
 	mv $@.new $@
 
-eco1-synth: $(ECO1_SRC)/design.json
+eco1-synth: $(ECO1_NETLIST)
+$(ECO1_NETLIST): $(ECO1_SRC)/design.json tools/synth.tcl $(SYNTH_SDC)
 	$(ECO1_MAKE) synth
 
 # the changed registers' cones, from the resynthesized netlist
@@ -290,7 +291,7 @@ eco1: $(ECO1_DIR)/finish.stamp
 
 # GDS, views and the picture with the ECO's cells marked, by layout 8's recipes on the ECO's folder
 eco1-views: eco1
-	$(ECO1_MAKE) gds views picture PICTURE_MARK=eco1
+	$(ECO1_MAKE) gds views picture PICTURE_MARK=$(ECO1_DIR)/reports/added_cells.txt
 
 # the own checks of layout 8 on the ECO's layout and patched RTL; the floorplan targets are left out,
 # because the ECO moves no start cell. DRC: the windows that the ECO's cells and rerouted wires touch,

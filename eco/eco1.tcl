@@ -107,7 +107,9 @@ proc source_net {node} {
 
 # A copied cell whose inputs all lie on nets of the layout reuses a cell of the layout that has the same
 # function on the same nets at the same pins, whatever its size or threshold voltage, such as the
-# inverter on a register's output. The cells come in the order of their inputs.
+# inverter on a register's output, unless that cell has less than 300 ps of setup slack: the new loads
+# took 120 ps from the completion count's path through such an inverter. The cells come in the order
+# of their inputs.
 proc function {master} {
   regsub {(x\d+(p\d+)?|xp\d+)_ASAP7_75t_(R|L|SL)$} $master {} name
   return $name
@@ -150,12 +152,20 @@ proc matching_cell {cell nets} {
         set same 0
       }
     }
+    # a cell on a path near the clock is not loaded further
+    dict for {pin name} [dict get $cell outputs] {
+      set slack [get_property [get_pins "[$inst getName]/$pin"] slack_max]
+      if {$slack ne "" && $slack ne "INF" && [sta::time_ui_sta $slack] < $::reuse_slack} {
+        set same 0
+      }
+    }
     if {$same} {
       return $inst
     }
   }
   return ""
 }
+set reuse_slack 300e-12
 
 set new_cells {}
 set reused 0
@@ -548,12 +558,32 @@ legalize
 
 # Slew and load misses come first, then the paths that miss the routed design's setup and hold targets
 # of layout 8, with the clock tree kept. A start cell on such a path may change its size or threshold
-# voltage but never shrinks back, so that only a cell that has grown moves.
+# voltage but never shrinks back.
 set setup_target 90e-12
 set hold_target 13e-12
 
+# the repair legalizes the cells it sizes by moving their neighbours, so every start cell is locked
+# while it runs; a start cell that grows is then placed again by legalize, and no other start cell moves
+proc lock_start_cells {lock} {
+  global start_cells locked_for_repair
+  if {$lock} {
+    set locked_for_repair {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked_for_repair $inst
+      }
+    }
+  } else {
+    foreach inst $locked_for_repair {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 proc repair {stage} {
   global setup_target hold_target dont_use slvt_cells
+  lock_start_cells 1
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 5
   set_case_analysis 0 [get_ports scan_en]
@@ -568,6 +598,7 @@ proc repair {stage} {
   if {[sta::worst_slack_cmd min] < $hold_target} {
     repair_hold_in_place [expr {$hold_target * 1e12}]
   }
+  lock_start_cells 0
   legalize
   puts "eco1: $stage: setup [sta::format_time [sta::worst_slack_cmd max] 1], hold [sta::format_time [sta::worst_slack_cmd min] 1] before routing"
 }

@@ -1,7 +1,7 @@
 diff -ru a/rtl/engine_control.sv b/rtl/engine_control.sv
 --- a/rtl/engine_control.sv
 +++ b/rtl/engine_control.sv
-@@ -313,10 +313,27 @@
+@@ -313,10 +313,28 @@
  
    // completion
    logic [INDEX_BITS-1:0] index;
@@ -15,7 +15,8 @@ diff -ru a/rtl/engine_control.sv b/rtl/engine_control.sv
 +
 +  // The subtraction and the wire to the completion register at the north edge do not fit in one
 +  // cycle, so the count is registered here. Its stamp is one below block_stamp to make up for the
-+  // register, and both are loaded as the descriptor is taken, so the count is right from the check on.
++  // register, and both stamps are loaded as the descriptor is taken, so the count is right in every
++  // cycle after the check.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      count_stamp <= '0;

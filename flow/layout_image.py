@@ -1,4 +1,4 @@
-# klayout -zz -r layout_image.py -rd def=FILE -rd image=FILE -rd platform=DIR [-rd lef_dir=DIR] [-rd routing=1] [-rd mark=PREFIX]
+# klayout -zz -r layout_image.py -rd def=FILE -rd image=FILE -rd platform=DIR [-rd lef_dir=DIR] [-rd routing=1] [-rd mark=FILE]
 import glob
 import os
 import re
@@ -8,8 +8,12 @@ import pya
 def_file = globals()["def"]
 show_routing = globals().get("routing", "0") == "1"
 width = int(globals().get("width", "1000"))
-# instances whose names start with this prefix are drawn in red, grown so that single cells show
+# instances named in this file, one a line, are drawn in red, grown so that single cells show
 mark = globals().get("mark", "")
+marked_names = set()
+if mark:
+    with open(mark) as names:
+        marked_names = {line.strip().replace("\\", "") for line in names if line.strip()}
 
 # the flow's copies of macro LEFs take the place of the kit's
 lef_dir = globals().get("lef_dir", "")
@@ -76,7 +80,7 @@ for inst in top.each_inst():
         macros.insert(box)
     else:
         cells.insert(box)
-    if mark and str(inst.property(1) or "").startswith(mark):
+    if mark and str(inst.property(1) or "").replace("\\", "") in marked_names:
         marked.insert(box.enlarged(round(0.8 / layout.dbu)))
 
 layers = {}
