@@ -180,17 +180,17 @@ reset-paths: $(NETLIST) flow/checks/reset_paths.tcl
 
 # continuous integration: the sign-off command's function checks, the flow through global placement,
 # equivalence of the placed netlist, the early constraint and tap checks, the floorplan targets, the reset paths
-# and the age proof, in two branches side by side, each logged to its own file
+# and the age proof, and the bench of ECO 1, in three branches side by side, each logged to its own file
 SIGNOFF ?= signoff
-# seven jobs beside the layout's eight threads keep the two branches within the machine's 15 cores
+# seven jobs beside the layout's eight threads keep the two main branches within the machine's 15 cores,
+# and the ECO's bench runs at two jobs beside them
 CI_FUNCTION_JOBS ?= 7
-CI_LOGS = $(BUILD_DIR)/logs/ci-function.log $(BUILD_DIR)/logs/ci-layout.log
-.PHONY: ci-function ci-layout
+CI_LOGS = $(BUILD_DIR)/logs/ci-function.log $(BUILD_DIR)/logs/ci-layout.log $(BUILD_DIR)/logs/ci-eco1.log
+CI_ECO1_JOBS ?= 2
+.PHONY: ci-function ci-layout ci-eco1
 
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci -j $(CI_FUNCTION_JOBS)
-	$(MAKE) eco1-src
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO1_DIR)/signoff-ci -j $(CI_FUNCTION_JOBS)
 	$(MAKE) prove-age
 
 ci-layout:
@@ -200,19 +200,26 @@ ci-layout:
 	$(MAKE) targets
 	$(MAKE) reset-paths
 
-# ci fails when either branch fails, once both have ended, and prints the end of the failed branch's log
+# the patched RTL and bench of ECO 1, checked by the command on its own configuration
+ci-eco1:
+	$(MAKE) eco1-src
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO1_DIR)/signoff-ci -j $(CI_ECO1_JOBS)
+
+# ci fails when any branch fails, once all have ended, and prints the end of each failed branch's log
 ci:
 	@mkdir -p $(BUILD_DIR)/logs
-	@echo "ci: function checks in $(word 1,$(CI_LOGS)), layout checks in $(word 2,$(CI_LOGS))"
-	@trap 'kill $$function $$layout 2>/dev/null; exit 1' INT TERM; \
+	@echo "ci: function checks in $(word 1,$(CI_LOGS)), layout checks in $(word 2,$(CI_LOGS)), ECO 1 in $(word 3,$(CI_LOGS))"
+	@trap 'kill $$function $$layout $$eco 2>/dev/null; exit 1' INT TERM; \
 	  $(MAKE) --no-print-directory ci-function > $(word 1,$(CI_LOGS)) 2>&1 & function=$$!; \
 	  $(MAKE) --no-print-directory ci-layout > $(word 2,$(CI_LOGS)) 2>&1 & layout=$$!; \
+	  $(MAKE) --no-print-directory ci-eco1 > $(word 3,$(CI_LOGS)) 2>&1 & eco=$$!; \
 	  failed=""; \
 	  wait $$function || failed="$$failed $(word 1,$(CI_LOGS))"; \
 	  wait $$layout || failed="$$failed $(word 2,$(CI_LOGS))"; \
+	  wait $$eco || failed="$$failed $(word 3,$(CI_LOGS))"; \
 	  grep -h -E '^(PASS|FAIL) |^SIGNOFF |^[A-Z ]+ PASS|^(ci-flow|prove-age): ' $(CI_LOGS); \
 	  for log in $$failed; do echo "ci: failed, the end of $$log:"; tail -n 40 $$log; done; \
-	  test -z "$$failed" && echo "ci: both branches passed"
+	  test -z "$$failed" && echo "ci: all three branches passed"
 
 # sign-off from a clean checkout: every stage to GDS and views, the command, then the own checks;
 # six jobs, since eight need more than the 48 GB of this machine for the layout's checks

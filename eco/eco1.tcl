@@ -40,7 +40,8 @@ proc new_cell {inst} {
   string match eco1* [$inst getName]
 }
 
-# what every net touches before the edits, for the nets to be routed again
+# what every net touches before the edits, for the nets to be routed again; the flow's own ECO stage
+# has the same procedure, but its script stays as released with layout 8
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
