@@ -47,7 +47,7 @@ diff -ru a/tb/bwt_engine_tb.sv b/tb/bwt_engine_tb.sv
      if (pending.size() > 0 && pending[0].bound && pending[0].status == 0 && !pending[0].prefilled) begin
        prefill_scratch(pending[0]);
      end
-@@ -822,15 +827,47 @@
+@@ -822,15 +827,64 @@
      end
    endfunction
  
@@ -59,8 +59,8 @@ diff -ru a/tb/bwt_engine_tb.sv b/tb/bwt_engine_tb.sv
 +    if (credit_gate) begin
 +      qm.credit_target = (qm.engine_credits == 0 && read_back == all_completions) ? 1 : 0;
 +    end
-   end
- 
++  end
++
 +  // LAST_CYCLES after a completion. A completion sent while the access crosses into the
 +  // core may replace it, so the field of any completion handled by the end of the access
 +  // is accepted too.
@@ -83,6 +83,23 @@ diff -ru a/tb/bwt_engine_tb.sv b/tb/bwt_engine_tb.sv
 +    read_back = all_completions;
 +  endtask
 +
++  // The read-back runs in a process of its own and the waits only hand it over, because the
++  // simulator's code for a bus access grows with every place that calls it.
++  bit read_wanted = 1'b0;
++
++  initial begin
++    forever begin
++      wait (read_wanted);
++      read_back_cycles();
++      read_wanted = 1'b0;
++    end
+   end
+ 
++  task automatic request_read_back();
++    read_wanted = 1'b1;
++    wait (!read_wanted);
++  endtask
++
    // waits
    task automatic wait_idle(longint limit);
      longint start = cycle;
@@ -90,24 +107,24 @@ diff -ru a/tb/bwt_engine_tb.sv b/tb/bwt_engine_tb.sv
 -      @(posedge clk);
 +    while (pending.size() > 0 || read_back < all_completions) begin
 +      if (read_back < all_completions) begin
-+        read_back_cycles();
++        request_read_back();
 +      end else begin
 +        @(posedge clk);
 +      end
        if (cycle - start > limit) begin
          report($sformatf("%0d blocks still outstanding after %0d cycles", pending.size(), limit));
          finish_bench();
-@@ -848,6 +885,9 @@
+@@ -848,6 +902,9 @@
          finish_bench();
        end
      end
 +    if (read_back < all_completions) begin
-+      read_back_cycles();
++      request_read_back();
 +    end
    endtask
  
    // apb master on pclk. With apb_follow set, an access leaves psel high at its
-@@ -1147,7 +1187,7 @@
+@@ -1147,7 +1204,7 @@
    task automatic expect_idle_registers(string what, bit errors_counted = 1'b1);
      logic [31:0] data;
      reg_expect(REG_LAST, last_completion[31:0], what);
@@ -116,7 +133,7 @@ diff -ru a/tb/bwt_engine_tb.sv b/tb/bwt_engine_tb.sv
      reg_read(REG_STATUS, data);
      if (data[31:16] != 0 || data[7:0] != {6'b0, configured, 1'b0}
          || (data[15:8] != 8'(all_completions) && !(errors_counted == 0 && data[15:8] == 8'(good_completions)))) begin
-@@ -1241,9 +1281,10 @@
+@@ -1241,9 +1298,10 @@
      committed_a = '0;
      committed_b = '0;
      last_completion = '0;
@@ -128,7 +145,7 @@ diff -ru a/tb/bwt_engine_tb.sv b/tb/bwt_engine_tb.sv
      for (int step = 1; step <= hold; step++) begin
        @(posedge clk);
        if (step == 1) begin
-@@ -1929,7 +1970,7 @@
+@@ -1929,7 +1987,7 @@
      steps.push_back(write_step(REG_ID, 32'h0));
      steps.push_back(read_step(REG_ID, ID_VALUE));
      steps.push_back(read_step(REG_LAST, last_completion[31:0]));
@@ -137,7 +154,7 @@ diff -ru a/tb/bwt_engine_tb.sv b/tb/bwt_engine_tb.sv
      apb_sequence(steps, "back-to-back on an idle engine");
      launch_case("len300", 8'h56);
      wait_idle(30000);
-@@ -2012,6 +2053,8 @@
+@@ -2012,6 +2070,8 @@
    endtask
  
    task automatic run_test();
