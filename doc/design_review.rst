@@ -193,4 +193,4 @@ The plan of functional ECO 1 (Functional ECO 1) was reviewed once before its RTL
      - Listed as a weakness. It was so in 1.1, where the bits were constant.
      - sign-off coverage and mutants of the ECO configuration
 
-After the review the count's subtraction and its wire to the completion register at the north edge missed the clock by 153 ps in one cycle (run record ECO 1). The RTL patch therefore registers the count beside the counter, with a stamp one below ``block_stamp`` that is loaded with it, which adds 64 registers. The interface and the cases above are unchanged, and this change was not reviewed again.
+After the review the count's subtraction and its wire to the completion register at the north edge missed the clock by 153 ps in one cycle (run record ECO 1 on layout 8). The RTL patch therefore registers the count beside the counter, with a stamp one below ``block_stamp`` that is loaded with it, which adds 64 registers. The interface and the cases above are unchanged, and this change was not reviewed again.

@@ -15,7 +15,7 @@ Register transfer changes
 
 The completion register (``cmpl_data``) of the descriptor link is 64 bits wide in 1.1 already. Synthesis keeps every register (the register policy of the synthesis script), so layout 8 holds the 32 flops of bits 63:32, loading a constant 0 when a completion is sent, and they are scan flops, stitched into the chains and clocked from the core clock tree like the other 32 bits. The ECO gives them a new data input.
 
-The count comes from a register of its own. Formed in one cycle from ``cycle_count`` and ``block_stamp``, both at the west edge beside the control unit, the subtraction and its wire of about 260 um to the completion register at the north-east edge missed the clock by 153 ps on layout 8 (run record ECO 1). The control unit therefore registers the count beside the counter:
+The count comes from a register of its own. Formed in one cycle from ``cycle_count`` and ``block_stamp``, both at the west edge beside the control unit, the subtraction and its wire of about 260 um to the completion register at the north-east edge missed the clock by 153 ps on layout 8 (run record ECO 1 on layout 8). The control unit therefore registers the count beside the counter:
 
 .. list-table::
    :header-rows: 1

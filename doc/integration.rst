@@ -234,6 +234,13 @@ Paths that start or end at one of the 20 SRAM macros rest on the macros' typical
 
 The block's thinnest margin is hold at FF, +11.5 ps inside the block in the sign-off runs of layout 8, in both modes, on the APB address input (Specification, Sign-off targets). The layout flow repairs hold to 10 ps after global route and to 13 ps on the extracted wires of the routed design in its ECO stage, padding only the ends under the margin, so many ends sit just above it. The 10 ps hold uncertainty of the constraints comes on top of that margin. A chip-level timing run that reads the block flat, with its SPEF, can still see the margin shrink by a few ps where the top's clock reaches the block's ports with another slew or skew, so the top's hold at the block's input ports should be judged flat, not from the Liberty view alone.
 
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 on layout 8 (Functional ECO 1). Bits 63:32 of ``cmpl_data``, 0 in releases 1.0 and 1.1, carry the block's cycle count, the value that LAST_CYCLES reads once the completion has been sent, so the queue manager's driver needs no APB read per block (Interface, Completion link). Ports, pins and their order, the outline, the constraints and the port budgets are those of 1.1, and every cell of layout 8 keeps its place.
+
+``make eco1-views`` writes the views of the ECO into ``build/eco1/views`` by the same recipes as for layout 8, and the table above holds for them. The differences are in the content: the netlists hold the ECO's 477 added cells, among them 64 registers (``u_engine_control.count_stamp`` and ``u_engine_control.block_cycles``, one segment of the scan chains), so the chains hold 2,547 to 2,612 flops and the chain view lists the new order. The LEF abstract keeps 1.1's north pin order, which ``make views`` checks. The GDS, SPEF, SDC and Liberty views are those of the ECO's layout. The refetch tables are measured again on the patched RTL and the ECO's netlist.
+
 Refetch latency per bank
 ------------------------
 
