@@ -286,3 +286,13 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      -
      - 016-drc-undrawn-windows-layout-8
+   * - ECO 1 on layout 8: one-cycle count, count registered with +1, count registered and incremented on the way out, count with its own stamp; repair with start cells free, kept from sizing, locked; reuse of layout cells limited by slack
+     - working tree between 7f0b932 and 4d8324a
+     - ECO routed, filled and extracted; sign-off ``frozen`` on the fourth attempt
+     - -153.0, -478.6, -1,086 (placed), +89.9, +74.6, +79.0, +89.7 (flow)
+     - 0 on the kept attempt
+     - +13.0 (flow)
+     - 0
+     - 0
+     - 16,628 (flow)
+     - 017-eco1-layout-8
