@@ -58,9 +58,9 @@ ECO figures
    * - Figure
      - ECO 1
      - Target
-   * - cells added, removed, resized
-     - 477, 32, 0 (flow); sign-off: see below
-     - at most 500, 200, 200
+   * - cells added, removed, resized, start cells moved, nets rerouted (sign-off ``frozen``)
+     - 477, 32, 0, 0, 759
+     - at most 500, 200, 200, 0, 2,000
    * - new registers, on clock tree leaves
      - 64, on 19 leaves, at most four a leaf
      -
@@ -73,6 +73,59 @@ ECO figures
    * - wall time at eight threads
      - 71 s from layout 8's database to the routed, filled and extracted ECO, 6 minutes to GDS; 7 minutes from the patches, with the resynthesis and the equivalence sweep
      - a full build of layout 8: about 11 minutes from RTL to GDS (synthesis 1.7 minutes, layout stages 6, GDS 3)
+
+Sign-off of the ECO
+-------------------
+
+One whole run of ``signoff run signoff/bwt_engine_eco1.toml -j 6`` on the ECO of commit 83e105c, in the working build, ended after 6,700 s::
+
+   PASS  frozen       7 of 7 items passed, 926 s
+   PASS  equiv        6 of 6 items passed, 823 s
+   PASS  rtl          6 of 6 items passed, 1963 s
+   PASS  slack        42 of 42 items passed, 3397 s
+   PASS  drc          3 of 3 items passed, 4898 s
+   PASS  mutants      2 of 2 items passed, 5039 s
+   PASS  clocks       16 of 16 items passed, 6694 s
+   PASS  goals        11 of 11 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for bwt_engine_eco1: run once with --record, and commit it
+   SIGNOFF FAIL bwt_engine_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The run was made without ``--record``, so the record check had nothing to compare with. It is listed in ``tb/pending``, and a second run of two hours did not fit in the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - 1.1 (layout 8)
+     - 1.2 (ECO 1)
+   * - setup, SS, func
+     - +101.7 ps
+     - +101.7 ps (the same tie port path)
+   * - hold, SS and FF, both modes
+     - +11.5 ps
+     - +11.5 ps
+   * - power on the workload, SS
+     - 79.69 mW
+     - 79.75 mW (+0.08%)
+   * - cell area
+     - 16,400.5 um2
+     - 16,461 um2 (+0.37%)
+   * - clock slew at registers, TT
+     - 26.9 ps
+     - 29.7 ps (a new count register)
+   * - port register skew, SS
+     - 14.1 ps
+     - 13.9 ps
+   * - static IR drop
+     - 1.24%
+     - 1.24% (VDD), 1.21% (VSS)
+   * - throughput, refetch
+     - 12,631 cycles, 5
+     - 12,631 cycles, 5
+   * - synthesized cells
+     - 97,089
+     - 97,884
 
 Own checks on the ECO
 ---------------------

@@ -2,41 +2,49 @@
 
 `bwt_engine` is the forward Burrows-Wheeler transform engine of a storage compression accelerator, one of eight on the accelerator's fabric. It takes a descriptor naming a run-length coded text block of up to 32 KB, loads the block into sixteen word-interleaved SRAM banks, merge-sorts the block's cyclic rotations with a 16-leaf merge tree, and writes the transformed bytes and the primary index back over its 256-bit fabric port. Ties between equal 6-byte key prefixes are resolved by 8-byte text refetches through a crossbar in the middle of the banks. The block is implemented flat in ASAP7 at 850 MHz, with 16 `fakeram_256x64` text banks and 4 `fakeregfile_128x64` leaf buffers.
 
-![layout](doc/layout.png)
+![layout](doc/layout_eco1.png)
 
-Layout 8, drawn by `make picture` at commit 7fe73f0: the two rows of eight text banks with their pin channels, the four leaf RAMs under the fabric band, and the placed cells.
+Release 1.2, ECO 1 on layout 8, drawn by `make eco1-views` at commit 83e105c: the two rows of eight text banks with their pin channels, the four leaf RAMs under the fabric band, the placed cells, and in red the 477 cells that the ECO added, grown so that single cells show. Layout 8 alone is `doc/layout.png`.
 
 ## Targets
 
-Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). The hold buffer counts come from `make added-cells`, which `make signoff` does not run, on the working build of commit 7fe73f0, whose final DEF the release build repeated byte for byte. Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
+Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). The hold buffer counts come from `make added-cells`, which `make signoff` does not run, on the working build of commit 7fe73f0, whose final DEF the release build repeated byte for byte. Release 1.2 is ECO 1 on layout 8 (Functional ECO 1), from `make eco1` at commit 83e105c on layout 8's database and one whole run of the sign-off command on `signoff/bwt_engine_eco1.toml` in the working build (29 checks passed and the goals of ECO 1 met; the record check failed because `runs/signoff.csv` has no row for the ECO yet, so the verdict was SIGNOFF FAIL, run record ECO 1 on layout 8); the clean-checkout release run of `make signoff SIGNOFF_FLAGS=--release` was not made (Open items). Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
 
-| Target | Limit | 1.0 | 1.1 |
-|---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | +108.9 ps | +101.7 ps |
-| core clock and scan shift, hold | SS and FF, both modes | +13.1 ps | +11.5 ps |
-| scan shift, setup | 100 MHz, eight chains | +4,854 ps | +4,861.5 ps |
-| clock slew at TT | 60 ps | registers 27.8, macros 50.8 ps | registers 26.9, macros 52.9 ps |
-| port register skew | 58.8 ps | 13.3 ps | 14.1 ps |
-| SLVT share | at most 28% | 3.9% | 2.5% |
-| tie refetch latency | at most 6 cycles, every bank | 5 on all 16 banks | 5 on all 16 banks |
-| throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | 12,631 cycles |
-| static IR drop | at most 2% per rail | 1.24% | 1.24% |
-| starting utilization, outline | 52%, 1.5 : 1 | 52.1%, 283.12 x 188.73 um | same outline |
-| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 75.0% of the die in sixteen draws (target 90%, missed); the other 25.0% passes the own check `make drc-undrawn` (run record DRC of the undrawn windows of layout 8, commit 3023141) |
-| power (workload, SS) | below 1.0 in 1.1 | 79.8 mW | 79.69 mW |
-| cell area | below 1.0 in 1.1 | 16,984 um2 | 16,401 um2 |
-| cells without taps, fill and decap | at most 110,000 in 1.1 | 116,523 | 105,080 |
-| hold buffers | at most 4,000 in 1.1 | 8,159 | 1,905 |
+| Target | Limit | 1.0 | 1.1 | 1.2 (ECO 1) |
+|---|---|---|---|---|
+| core clock, setup | 850 MHz (1.176 ns) at SS | +108.9 ps | +101.7 ps | +101.7 ps (ECO target at least +100) |
+| core clock and scan shift, hold | SS and FF, both modes | +13.1 ps | +11.5 ps | +11.5 ps (ECO target at least +10) |
+| scan shift, setup | 100 MHz, eight chains | +4,854 ps | +4,861.5 ps | +4,861.5 ps |
+| clock slew at TT | 60 ps | registers 27.8, macros 50.8 ps | registers 26.9, macros 52.9 ps | registers 29.7, macros 52.9 ps |
+| port register skew | 58.8 ps | 13.3 ps | 14.1 ps | 13.9 ps |
+| SLVT share | at most 28% | 3.9% | 2.5% | 2.5% |
+| tie refetch latency | at most 6 cycles, every bank | 5 on all 16 banks | 5 on all 16 banks | 5 on all 16 banks |
+| throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | 12,631 cycles | 12,631 cycles |
+| static IR drop | at most 2% per rail | 1.24% | 1.24% | 1.24% |
+| starting utilization, outline | 52%, 1.5 : 1 | 52.1%, 283.12 x 188.73 um | same outline | same outline |
+| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 75.0% of the die in sixteen draws (target 90%, missed); the other 25.0% passes the own check `make drc-undrawn` (run record DRC of the undrawn windows of layout 8, commit 3023141) | passed; the ECO's cells and rerouted wires touch 127 windows, 36 drawn by its DRC run; the other 91 pass `make drc-undrawn` |
+| power (workload, SS) | below 1.0 in 1.1 | 79.8 mW | 79.69 mW | 79.75 mW (at most 0.5% above 1.1: 80.09) |
+| cell area | below 1.0 in 1.1 | 16,984 um2 | 16,401 um2 | 16,461 um2 (at most 0.5% above 1.1: 16,482) |
+| cells without taps, fill and decap | at most 110,000 in 1.1 | 116,523 | 105,080 | 105,525 |
+| hold buffers | at most 4,000 in 1.1 | 8,159 | 1,905 | not counted on the ECO |
+| ECO 1: cells added, removed, resized | at most 500, 200, 200 | | | 477, 32, 0 |
+| ECO 1: start cells moved, nets rerouted | 0, at most 2,000 | | | 0, 759 |
 
 ## Releases
 
 - 1.0: commit b7057e4. The repository holds no tag for it.
 - 1.1: commit 516139d, layout 8, built by the flow of commit 7fe73f0; the repository holds no tag for it. Scan chains are ordered along the clock tree's leaves, each bank's clock gate takes its clock one level up the tree, the placer keeps none of its own buffers, and repair after global route changes only failing paths (run record Hold buffers, timing buffers and bank clocks, layout 8).
+- 1.2: ECO 1 on layout 8, `make eco1` at commit 83e105c, not signed off (Open items); `cmpl_data[63:32]` carries the block's cycle count, the value of LAST_CYCLES (Functional ECO 1, run record ECO 1 on layout 8).
 
 ## Open items
 
 Each is described in Integration notes, Open items and known weaknesses.
 
+- Release 1.2 is not signed off. Its one whole sign-off run passed 29 checks and met every goal of ECO 1, but ran without `--record`, so the record check failed for want of a row in `runs/signoff.csv` (listed in `tb/pending`). The clean-checkout run of `make signoff SIGNOFF_FLAGS=--release`, which rebuilds layout 8 and the ECO and signs off both, was not made: it takes about five hours.
+- The ECO's count is registered a cycle ahead with its own stamp (64 new registers), a change made after the plan's review for timing and not reviewed again.
+- No test reaches a count of 2^18 cycles, so bits 63:50 of the completion never leave 0 in simulation.
+- Two bench mutants of the completion path survive with the 1.1 bench and with the 1.2 bench alike: a credit lost when a send and a credit land together, and a completion register that loads while waiting.
+- The ECO script repeats the flow ECO stage's net snapshot, because that stage's script stays as released with layout 8.
 - Mutant 26 survives sign-off's mutant check (29 of 30 caught, bar 26); an own proof shows it changes no output.
 - One branch of the APB bus interface is never taken at the specified clocks.
 - SRAM paths rest on typical-only macro views; the banks are clocked 28 to 55 ps after their registers.
@@ -50,7 +58,7 @@ Each is described in Integration notes, Open items and known weaknesses.
 - The four-state reset check judges registered outputs from the fourth edge after reset.
 - Power leaves out glitches and takes the SRAMs' power from the specification. Layout 8 saves 0.1 mW on 1.0, because the buffers taken out carried little activity.
 - `scan_en` has no arc in the Liberty views.
-- `make ci` prints nothing for about 13 minutes while its branches run.
+- `make ci` prints nothing for about 16 minutes while its branches run.
 
 ## Building and testing
 
@@ -58,9 +66,9 @@ The test command, which CI runs from an empty build folder, is
 
     make ci
 
-It runs the sign-off command's function checks, synthesis and the flow through global placement, equivalence of the placed netlist, the early constraint and tap checks, the floorplan and scan targets, the reset path check and the age proof, each branch logged in `build/logs`.
+It runs the sign-off command's function checks, synthesis and the flow through global placement, equivalence of the placed netlist, the early constraint and tap checks, the floorplan and scan targets, the reset path check and the age proof, and the command's lock, design and bench checks on the patched RTL and testbench of ECO 1, in three branches each logged in `build/logs`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs the sign-off command (`SIGNOFF_FLAGS=--release` applies the release bars) and then the project's own checks. `make gds views picture` builds the hand-off views into `build/views` and the layout picture; `make added-cells` and `make macro-clocks` count the cells that layout adds and report the macros' clock pins, and `make drc-undrawn` runs the flow's DRC deck on the windows that no sign-off draw covered. Single stages are `make synth floorplan pdn place cts route eco finish`; a stage is redone when the content of its inputs changes. `build/` is never committed.
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, layout 8 and its ECO 1, runs the sign-off command on both (`SIGNOFF_FLAGS=--release` applies the release bars) and then the project's own checks on both. `make eco1` applies the patches in `eco/` to a copy of the RTL and testbench under `build/eco1`, resynthesizes it, and runs the ECO script on layout 8's routed database, which it builds first when it is absent; `make eco1-views` and `make eco1-checks` give the ECO's views and own checks, and `signoff/bwt_engine_eco1.toml` is its sign-off configuration. `make gds views picture` builds the hand-off views into `build/views` and the layout picture; `make added-cells` and `make macro-clocks` count the cells that layout adds and report the macros' clock pins, and `make drc-undrawn` runs the flow's DRC deck on the windows that no sign-off draw covered. Single stages are `make synth floorplan pdn place cts route eco finish`; a stage is redone when the content of its inputs changes. `build/` is never committed.
 
 ## Tools
 
