@@ -149,6 +149,8 @@ On the ECO's build of commit 83e105c, by the recipes of layout 8 on ``build/eco1
      - SLVT PASS: 2.50% (2,640 of 105,525 cells)
    * - macro clock pins at TT
      - worst slew 52.9 ps, none above 60 ps
+   * - timing from the ECO's views alone, against the ECO's sign-off run
+     - VIEW TIMING PASS: within 1.4 ps of sign-off in 4 sessions (both modes, SS and FF)
    * - DRC of the windows that the ECO touched
      - the 477 added cells and 659 rerouted nets touch 127 of the die's 551 windows; the ECO's sign-off draw covered 36 of them, and ``make drc-undrawn`` on the other 91 (8,828 um2, 16.5% of the die) passed with 68,736 markers of the stock rules and none of any other rule, after its control failed on the M3 bar as it must
    * - ``make ci`` in a fresh clone of commit 83e105c with an empty HOME, as ``.ci/run`` runs it
