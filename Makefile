@@ -301,9 +301,10 @@ eco1-views: eco1
 	$(ECO1_MAKE) gds views picture PICTURE_MARK=$(ECO1_DIR)/reports/added_cells.txt
 
 # the own checks of layout 8 on the ECO's layout and patched RTL; the floorplan targets are left out,
-# because the ECO moves no start cell. DRC: the windows that the ECO's cells and rerouted wires touch,
-# less those that the ECO's sign-off draws covered, go to the flow's deck
-eco1-checks: eco1-views
+# because the ECO moves no start cell. They read the views of make eco1-views and the ECO's sign-off run.
+# DRC: the windows that the ECO's cells and rerouted wires touch, less those that the ECO's sign-off
+# draws covered, go to the flow's deck
+eco1-checks: eco1
 	$(ECO1_MAKE) scan-check reset-x-check reset-paths slvt macro-clocks view-timing
 	python3 flow/checks/drc_windows.py --gds $(ECO1_DIR)/$(DESIGN).gds --json $(ECO1_DIR)/drc_draws.json \
 	  --jobs $(THREADS) $(ECO1_DIR)/signoff/$(DESIGN)/drc 2>&1 | tee $(ECO1_DIR)/logs/drc_draws.log
