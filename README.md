@@ -8,7 +8,7 @@ Release 1.2, ECO 1 on layout 8, drawn by `make eco1-views` at commit 83e105c: th
 
 ## Targets
 
-Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). The hold buffer counts come from `make added-cells`, which `make signoff` does not run, on the working build of commit 7fe73f0, whose final DEF the release build repeated byte for byte. Release 1.2 is ECO 1 on layout 8 (Functional ECO 1), from `make eco1` at commit 83e105c on layout 8's database and one whole run of the sign-off command on `signoff/bwt_engine_eco1.toml` in the working build (29 checks passed and the goals of ECO 1 met; the record check failed because `runs/signoff.csv` has no row for the ECO yet, so the verdict was SIGNOFF FAIL, run record ECO 1 on layout 8); the clean-checkout release run of `make signoff SIGNOFF_FLAGS=--release` was not made (Open items). Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
+Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). The hold buffer counts come from `make added-cells`, which `make signoff` does not run, on the working build of commit 7fe73f0, whose final DEF the release build repeated byte for byte. Release 1.2 is ECO 1 on layout 8 (Functional ECO 1), from `make eco1` at commit 83e105c on layout 8's database and one whole run of the sign-off command on `signoff/bwt_engine_eco1.toml` in the working build (29 checks passed and the goals of ECO 1 met; the record check failed because `runs/signoff.csv` has no row for the ECO yet, so the verdict was SIGNOFF FAIL, run record ECO 1 on layout 8); the SLVT share, the refetch latency and the DRC of the windows that the ECO's draw missed come from the own checks on the same build (`make eco1-views` and the steps of `make eco1-checks`, run record ECO 1 on layout 8). The clean-checkout release run of `make signoff SIGNOFF_FLAGS=--release` was not made (Open items). Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 (ECO 1) |
 |---|---|---|---|---|
