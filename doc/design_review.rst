@@ -193,4 +193,31 @@ The plan of functional ECO 1 (Functional ECO 1) was reviewed once before its RTL
      - Listed as a weakness. It was so in 1.1, where the bits were constant.
      - sign-off coverage and mutants of the ECO configuration
 
-After the review the count's subtraction and its wire to the completion register at the north edge missed the clock by 153 ps in one cycle (run record ECO 1 on layout 8). The RTL patch therefore registers the count beside the counter, with a stamp one below ``block_stamp`` that is loaded with it, which adds 64 registers. The interface and the cases above are unchanged, and this change was not reviewed again.
+After the review the count's subtraction and its wire to the completion register at the north edge missed the clock by 153 ps in one cycle (run record ECO 1 on layout 8). The RTL patch therefore registers the count beside the counter, with a stamp one below ``block_stamp`` that is loaded with it, which adds 64 registers. The interface and the cases above are unchanged.
+
+The registered count was reviewed once more, from the RTL patch, the control unit, the descriptor link and the register file, by a reviewer who had not written it. Write C(k) for ``cycle_count`` in cycle k and a for the cycle that transfers the descriptor's second flit. ``desc_stamp`` is C(a) + 1, and in the IDLE cycle t that takes the descriptor ``block_stamp`` loads C(a) - 1 and ``count_stamp`` C(a) - 2 at the same edge, so ``block_cycles`` equals ``cycle_count - block_stamp`` from t + 2 on. The earliest completion is sent in t + 2 (an error straight from CHECK), and ``cmpl_valid`` in t + 3 carries e - a. The review worked the first completion after a core reset (earliest acceptance at C = 19, so ``desc_stamp - 3`` cannot wrap there, field 5), back-to-back blocks with the next descriptor taken in the ``cmpl_valid`` cycle, a descriptor waiting behind a block whose completion then held a credit for 372 cycles (field 406), an error completion between two blocks, the shortest block (5 cycles), ``cycle_count`` wrapping past 2^32 - 1 (acceptance at 2^32 - 1, field 5), a core reset in mid-traffic, and scan shift through the 64 new flops followed by a core reset. It found no fault. The reviewer also ran a unit testbench of its own and mutants of the new logic against the project's testbench. That testbench is not in the repository, so its results are not counted here. The three notes below are listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E11
+     - The earliest error completion is sent in the first cycle whose ``block_cycles`` was formed against the new stamp, so the margin is zero. A stamp loaded one cycle late (in CHECK) gives the earliest error completions a wrong field.
+     - note
+     - None needed: the load and ``block_stamp``'s load share the same cycle in every case worked.
+     - ``errors`` run of the ECO's testbench, the only run that sends a completion straight from CHECK; a mutant that loads in CHECK fails it
+   * - E12
+     - The ``desc_present`` term of ``count_stamp``'s load is redundant, because the stamp is loaded again in the IDLE cycle that takes the descriptor and no completion comes earlier. A mutant that drops the term changes no output and cannot be caught.
+     - note
+     - Listed. The RTL patch is not changed for a mutant.
+     - sign-off mutants of the ECO configuration, which replace a mutant proved to change no output
+   * - E13
+     - As for bits 63:50 of the field (E10), bits 31:18 of ``count_stamp`` and ``block_cycles`` never toggle in the testbench, and no run reaches the wrap of ``cycle_count``.
+     - minor
+     - Listed as a weakness.
+     - none in the repository

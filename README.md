@@ -26,7 +26,7 @@ Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--re
 | power (workload, SS) | below 1.0 in 1.1 | 79.8 mW | 79.69 mW | 79.75 mW (at most 0.5% above 1.1: 80.09) |
 | cell area | below 1.0 in 1.1 | 16,984 um2 | 16,401 um2 | 16,461 um2 (at most 0.5% above 1.1: 16,482) |
 | cells without taps, fill and decap | at most 110,000 in 1.1 | 116,523 | 105,080 | 105,525 |
-| hold buffers | at most 4,000 in 1.1 | 8,159 | 1,905 | not counted on the ECO |
+| hold buffers | at most 4,000 in 1.1 | 8,159 | 1,905 | 1,907 |
 | ECO 1: cells added, removed, resized | at most 500, 200, 200 | | | 477, 32, 0 |
 | ECO 1: start cells moved, nets rerouted | 0, at most 2,000 | | | 0, 759 |
 
@@ -41,7 +41,7 @@ Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--re
 Each is described in Integration notes, Open items and known weaknesses.
 
 - Release 1.2 is not signed off. Its one whole sign-off run passed 29 checks and met every goal of ECO 1, but ran without `--record`, so the record check failed for want of a row in `runs/signoff.csv` (listed in `tb/pending`). The clean-checkout run of `make signoff SIGNOFF_FLAGS=--release`, which rebuilds layout 8 and the ECO and signs off both, was not made: it takes about five hours.
-- The ECO's count is registered a cycle ahead with its own stamp (64 new registers), a change made after the plan's review for timing and not reviewed again.
+- The ECO's count is registered a cycle ahead with its own stamp (64 new registers), a change made after the plan's review for timing. A second review of that change found no fault and three notes, among them a redundant load term whose mutant changes no output (Design review, ECO 1, E11 to E13).
 - No test reaches a count of 2^18 cycles, so bits 63:50 of the completion never leave 0 in simulation.
 - Two bench mutants of the completion path survive with the 1.1 bench and with the 1.2 bench alike: a credit lost when a send and a credit land together, and a completion register that loads while waiting.
 - The ECO script repeats the flow ECO stage's net snapshot, because that stage's script stays as released with layout 8.
