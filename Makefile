@@ -228,7 +228,11 @@ SIGNOFF_FLAGS ?=
 signoff: gds views picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) scan-check reset-x-check reset-paths targets slvt macro-clocks view-timing drc-undrawn
-	$(MAKE) eco1-views
+	$(MAKE) signoff-eco1
+
+# ECO 1 alone; layout 8 is built first when it is absent
+.PHONY: signoff-eco1
+signoff-eco1: eco1-views
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j 6 $(SIGNOFF_FLAGS) --out $(ECO1_DIR)/signoff/$(DESIGN)
 	$(MAKE) eco1-checks
 
@@ -300,12 +304,12 @@ eco1: $(ECO1_DIR)/finish.stamp
 eco1-views: eco1
 	$(ECO1_MAKE) gds views picture PICTURE_MARK=$(ECO1_DIR)/reports/added_cells.txt
 
-# the own checks of layout 8 on the ECO's layout and patched RTL; the floorplan targets are left out,
+# the own checks and cell counts of layout 8 on the ECO's layout and patched RTL; the floorplan targets are left out,
 # because the ECO moves no start cell. They read the views of make eco1-views and the ECO's sign-off run.
 # DRC: the windows that the ECO's cells and rerouted wires touch, less those that the ECO's sign-off
 # draws covered, go to the flow's deck
 eco1-checks: eco1
-	$(ECO1_MAKE) scan-check reset-x-check reset-paths slvt macro-clocks view-timing
+	$(ECO1_MAKE) scan-check reset-x-check reset-paths slvt macro-clocks view-timing added-cells
 	python3 flow/checks/drc_windows.py --gds $(ECO1_DIR)/$(DESIGN).gds --json $(ECO1_DIR)/drc_draws.json \
 	  --jobs $(THREADS) $(ECO1_DIR)/signoff/$(DESIGN)/drc 2>&1 | tee $(ECO1_DIR)/logs/drc_draws.log
 	python3 eco/eco_windows.py --def $(ECO1_DIR)/final.def --gds $(ECO1_DIR)/$(DESIGN).gds \

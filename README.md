@@ -68,7 +68,7 @@ The test command, which CI runs from an empty build folder, is
 
 It runs the sign-off command's function checks, synthesis and the flow through global placement, equivalence of the placed netlist, the early constraint and tap checks, the floorplan and scan targets, the reset path check and the age proof, and the command's lock, design and bench checks on the patched RTL and testbench of ECO 1, in three branches each logged in `build/logs`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, layout 8 and its ECO 1, runs the sign-off command on both (`SIGNOFF_FLAGS=--release` applies the release bars) and then the project's own checks on both. `make eco1` applies the patches in `eco/` to a copy of the RTL and testbench under `build/eco1`, resynthesizes it, and runs the ECO script on layout 8's routed database, which it builds first when it is absent; `make eco1-views` and `make eco1-checks` give the ECO's views and own checks, and `signoff/bwt_engine_eco1.toml` is its sign-off configuration. `make gds views picture` builds the hand-off views into `build/views` and the layout picture; `make added-cells` and `make macro-clocks` count the cells that layout adds and report the macros' clock pins, and `make drc-undrawn` runs the flow's DRC deck on the windows that no sign-off draw covered. Single stages are `make synth floorplan pdn place cts route eco finish`; a stage is redone when the content of its inputs changes. `build/` is never committed.
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, layout 8 and its ECO 1, runs the sign-off command on both (`SIGNOFF_FLAGS=--release` applies the release bars) and then the project's own checks on both; `make signoff-eco1` does the ECO's part alone, with layout 8 built first when it is absent. `make eco1` applies the patches in `eco/` to a copy of the RTL and testbench under `build/eco1`, resynthesizes it, and runs the ECO script on layout 8's routed database, which it builds first when it is absent; `make eco1-views` and `make eco1-checks` give the ECO's views and own checks, and `signoff/bwt_engine_eco1.toml` is its sign-off configuration. `make gds views picture` builds the hand-off views into `build/views` and the layout picture; `make added-cells` and `make macro-clocks` count the cells that layout adds and report the macros' clock pins, and `make drc-undrawn` runs the flow's DRC deck on the windows that no sign-off draw covered. Single stages are `make synth floorplan pdn place cts route eco finish`; a stage is redone when the content of its inputs changes. `build/` is never committed.
 
 ## Tools
 
