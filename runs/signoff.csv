@@ -15,3 +15,19 @@ bwt_engine,setup_slack_ns,0.101683
 bwt_engine,synth_cells,97089
 bwt_engine,timed_endpoints,85552
 bwt_engine,wire_length_um,1.11708e+06
+bwt_engine_eco1,bench_cycles,12631
+bwt_engine_eco1,bench_refetch_cycles,5
+bwt_engine_eco1,bench_segment_cycles,13178
+bwt_engine_eco1,cell_area_um2,16461.5
+bwt_engine_eco1,core_area_um2,53433.6
+bwt_engine_eco1,die_area_um2,53433.6
+bwt_engine_eco1,excepted_endpoints,1047
+bwt_engine_eco1,exceptions,11
+bwt_engine_eco1,hold_slack_ns,0.011544
+bwt_engine_eco1,max_delays_ns,11.176
+bwt_engine_eco1,period_ns,1.176
+bwt_engine_eco1,power_mw,79.7516
+bwt_engine_eco1,setup_slack_ns,0.101683
+bwt_engine_eco1,synth_cells,97884
+bwt_engine_eco1,timed_endpoints,85808
+bwt_engine_eco1,wire_length_um,1.13186e+06
