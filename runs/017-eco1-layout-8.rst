@@ -91,7 +91,7 @@ One whole run of ``signoff run signoff/bwt_engine_eco1.toml -j 6`` on the ECO of
            error run: runs/signoff.csv has no row for bwt_engine_eco1: run once with --record, and commit it
    SIGNOFF FAIL bwt_engine_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-The run was made without ``--record``, so the record check had nothing to compare with. It is listed in ``tb/pending``, and a second run of two hours did not fit in the session.
+The run was made without ``--record``, so the record check had nothing to compare with, and a second run of two hours did not fit in the session. A later run of its own recorded the figures, and the release run then passed the record check (run record Release 1.2).
 
 .. list-table::
    :header-rows: 1

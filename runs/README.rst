@@ -296,3 +296,13 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      - 16,628 (flow)
      - 017-eco1-layout-8
+   * - release 1.2: record of ECO 1 by a sign-off run of its own, then ``make signoff-eco1 SIGNOFF_FLAGS=--release`` on a clean checkout
+     - 83e105c (record), ad0d711
+     - SIGNOFF PASS, 30 checks; own checks PASS
+     - +101.7
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 16,461
+     - 018-release-1.2

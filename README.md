@@ -4,11 +4,11 @@
 
 ![layout](doc/layout_eco1.png)
 
-Release 1.2, ECO 1 on layout 8, drawn by `make eco1-views` at commit 83e105c: the two rows of eight text banks with their pin channels, the four leaf RAMs under the fabric band, the placed cells, and in red the 477 cells that the ECO added, grown so that single cells show. Layout 8 alone is `doc/layout.png`.
+Release 1.2, ECO 1 on layout 8, drawn by `make eco1-views` at commit 83e105c and again, byte for byte, by the release run of commit ad0d711: the two rows of eight text banks with their pin channels, the four leaf RAMs under the fabric band, the placed cells, and in red the 477 cells that the ECO added, grown so that single cells show. Layout 8 alone is `doc/layout.png`.
 
 ## Targets
 
-Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). The hold buffer counts come from `make added-cells`, which `make signoff` does not run, on the working build of commit 7fe73f0, whose final DEF the release build repeated byte for byte. Release 1.2 is ECO 1 on layout 8 (Functional ECO 1), from `make eco1` at commit 83e105c on layout 8's database and one whole run of the sign-off command on `signoff/bwt_engine_eco1.toml` in the working build (29 checks passed and the goals of ECO 1 met; the record check failed because `runs/signoff.csv` has no row for the ECO yet, so the verdict was SIGNOFF FAIL, run record ECO 1 on layout 8); the SLVT share, the refetch latency and the DRC of the windows that the ECO's draw missed come from the own checks on the same build (`make eco1-views` and the steps of `make eco1-checks`, run record ECO 1 on layout 8). The clean-checkout release run of `make signoff SIGNOFF_FLAGS=--release` was not made (Open items). Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
+Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). The hold buffer counts of 1.0 and 1.1 come from `make added-cells`, which `make signoff` runs only for the ECO, on the working build of commit 7fe73f0, whose final DEF the release build repeated byte for byte. Release 1.2 is ECO 1 on layout 8 at commit ad0d711 (Functional ECO 1), from `make signoff-eco1 SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt layout 8 and the ECO from an empty build folder (SIGNOFF PASS, 30 checks, the goals of ECO 1 met, run record Release 1.2). Its record is a sign-off run of its own with `--record` on the same ECO, whose final DEF the release build repeated byte for byte. The SLVT share, the refetch latency, the hold buffer count and the DRC of the windows that the ECO's draw missed come from the own checks of the same release run. The whole `make signoff SIGNOFF_FLAGS=--release`, which signs off layout 8 again before the ECO, was not run (Open items). Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 (ECO 1) |
 |---|---|---|---|---|
@@ -22,7 +22,7 @@ Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--re
 | throughput | 4 KB in at most 12,900 cycles | 12,631 cycles | 12,631 cycles | 12,631 cycles |
 | static IR drop | at most 2% per rail | 1.24% | 1.24% | 1.24% |
 | starting utilization, outline | 52%, 1.5 : 1 | 52.1%, 283.12 x 188.73 um | same outline | same outline |
-| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 75.0% of the die in sixteen draws (target 90%, missed); the other 25.0% passes the own check `make drc-undrawn` (run record DRC of the undrawn windows of layout 8, commit 3023141) | passed; the ECO's cells and rerouted wires touch 127 windows, 36 drawn by its DRC run; the other 91 pass `make drc-undrawn` |
+| DRC, LVS | clean | passed; DRC drew 54% of the die | passed; DRC drew 75.0% of the die in sixteen draws (target 90%, missed); the other 25.0% passes the own check `make drc-undrawn` (run record DRC of the undrawn windows of layout 8, commit 3023141) | passed; the ECO's cells and rerouted wires touch 127 windows, 36 drawn by the release run's DRC; the other 91 pass `make drc-undrawn` in the same run |
 | power (workload, SS) | below 1.0 in 1.1 | 79.8 mW | 79.69 mW | 79.75 mW (at most 0.5% above 1.1: 80.09) |
 | cell area | below 1.0 in 1.1 | 16,984 um2 | 16,401 um2 | 16,461 um2 (at most 0.5% above 1.1: 16,482) |
 | cells without taps, fill and decap | at most 110,000 in 1.1 | 116,523 | 105,080 | 105,525 |
@@ -34,13 +34,13 @@ Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--re
 
 - 1.0: commit b7057e4. The repository holds no tag for it.
 - 1.1: commit 516139d, layout 8, built by the flow of commit 7fe73f0; the repository holds no tag for it. Scan chains are ordered along the clock tree's leaves, each bank's clock gate takes its clock one level up the tree, the placer keeps none of its own buffers, and repair after global route changes only failing paths (run record Hold buffers, timing buffers and bank clocks, layout 8).
-- 1.2: ECO 1 on layout 8, `make eco1` at commit 83e105c, not signed off (Open items); `cmpl_data[63:32]` carries the block's cycle count, the value of LAST_CYCLES (Functional ECO 1, run record ECO 1 on layout 8).
+- 1.2: commit ad0d711, ECO 1 on layout 8 (`make eco1`), signed off with the release bars on a clean checkout (run record Release 1.2); the repository holds no tag for it. `cmpl_data[63:32]` carries the block's cycle count, the value of LAST_CYCLES (Functional ECO 1, run record ECO 1 on layout 8).
 
 ## Open items
 
 Each is described in Integration notes, Open items and known weaknesses.
 
-- Release 1.2 is not signed off. Its one whole sign-off run passed 29 checks and met every goal of ECO 1, but ran without `--record`, so the record check failed for want of a row in `runs/signoff.csv` (listed in `tb/pending`). The clean-checkout run of `make signoff SIGNOFF_FLAGS=--release`, which rebuilds layout 8 and the ECO and signs off both, was not made: it takes about five hours.
+- The whole `make signoff SIGNOFF_FLAGS=--release`, which signs off layout 8 and then ECO 1 in one run of about five hours, was not made for 1.2. ECO 1 was signed off with the release bars by `make signoff-eco1`, and layout 8's release sign-off stands from 1.1, on the final DEF that the builds of 1.2 repeated byte for byte. The sign-off command takes `--release` and `--record` only in separate runs, so a release needs a recording run before it.
 - The ECO's count is registered a cycle ahead with its own stamp (64 new registers), a change made after the plan's review for timing. A second review of that change found no fault and three notes, among them a redundant load term whose mutant changes no output (Design review, ECO 1, E11 to E13).
 - No test reaches a count of 2^18 cycles, so bits 63:50 of the completion never leave 0 in simulation.
 - Two bench mutants of the completion path survive with the 1.1 bench and with the 1.2 bench alike: a credit lost when a send and a credit land together, and a completion register that loads while waiting.
