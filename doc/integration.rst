@@ -355,6 +355,7 @@ What stays open in the release, or was found weak by a probe or by reasoning, is
 - Layout 8 takes 79.69 mW on the workload at SS against 79.79 mW for layout 7. The hold and timing buffers taken out carried little of the workload's activity, and the clock tree, the flops and the SRAMs make up most of the power. The layout tool's power recovery changed no cell, because the kit's Liberty states no cell footprints.
 - ``scan_en`` has no arc in the Liberty views, because both modes hold it constant (Hand-off views).
 - ``make ci`` prints one line when it starts and nothing more until both branches end, about 13 to 16 minutes later; a CI system that stops a silent job sooner would cut it off.
+- Release 1.2 was signed off by ``make signoff-eco1 SIGNOFF_FLAGS=--release`` on a clean checkout. The whole ``make signoff SIGNOFF_FLAGS=--release``, which signs off layout 8 again before the ECO, was not run for 1.2, so layout 8's release sign-off is that of 1.1, on the same final DEF (run record Release 1.2). The registered count of ECO 1 was reviewed a second time, after the plan's review, and no fault was found (Design review, ECO 1).
 - ECO 1: no testbench run reaches a block count of 2^18 cycles or the wrap of ``cycle_count``, so bits 63:50 of ``cmpl_data`` and bits 31:18 of ``count_stamp`` and ``block_cycles`` never leave 0 in simulation, and a mutant there survives (Design review, ECO 1, E10 and E13).
 - ECO 1: the ``desc_present`` term of ``count_stamp``'s load is redundant, so a mutant that drops it changes no output and cannot be caught (Design review, ECO 1, E12).
 - Two bench mutants of the completion path survive with the testbench of 1.1 and with the patched testbench of 1.2 alike: a completion credit lost when a completion is sent in the cycle that a credit arrives, and a completion register that loads again while its completion waits for a credit. The testbench of 1.1 is fixed with its release, and the patch of ECO 1 adds no case for them.
