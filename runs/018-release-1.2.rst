@@ -142,4 +142,4 @@ What was not run
 
 The whole ``make signoff SIGNOFF_FLAGS=--release``, which signs off layout 8 and then ECO 1 in one run, was not made. With the record run first, its five hours did not fit in the session beside the rest of the release. The release bars on ``signoff/bwt_engine.toml`` stand from release 1.1 (commit 516139d, run record Release 1.1). Layout 8's flow and final DEF are unchanged since then, and this session's builds from an empty folder repeated that DEF byte for byte twice, but the command was not run on it again with the release bars.
 
-Not checked by this run: the DRC of layout 8 beyond its earlier draws (run record DRC of the undrawn windows of layout 8), the ECO's windows beyond the 127 that its cells and rerouted wires touch, and the views beyond what ``make views`` and ``make view-timing`` check. ``make ci`` passed in 984 seconds on a fresh clone of commit d743888 with an empty HOME, while the first release attempt ran beside it; the later commits change the Makefile's sign-off targets, ``runs/signoff.csv`` and documents, and CI was not run on them.
+Not checked by this run: the DRC of layout 8 beyond its earlier draws (run record DRC of the undrawn windows of layout 8), the ECO's windows beyond the 127 that its cells and rerouted wires touch, and the views beyond what ``make views`` and ``make view-timing`` check. ``make ci`` passed in 984 seconds on a fresh clone of commit d743888 with an empty HOME, while the first release attempt ran beside it, and in 1,085 seconds on a fresh clone of commit 384ddd8, the commit of this record. Only documents changed after it.
