@@ -8,7 +8,7 @@ Release 1.2, ECO 1 on layout 8, drawn by `make eco1-views` at commit 83e105c and
 
 ## Targets
 
-Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). The hold buffer counts of 1.0 and 1.1 come from `make added-cells`, which `make signoff` runs only for the ECO, on the working build of commit 7fe73f0, whose final DEF the release build repeated byte for byte. Release 1.2 is ECO 1 on layout 8 at commit ad0d711 (Functional ECO 1), from `make signoff-eco1 SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt layout 8 and the ECO from an empty build folder (SIGNOFF PASS, 30 checks, the goals of ECO 1 met, run record Release 1.2). Its record is a sign-off run of its own with `--record` on the same ECO, whose final DEF the release build repeated byte for byte. The SLVT share, the refetch latency, the hold buffer count and the DRC of the windows that the ECO's draw missed come from the own checks of the same release run. The whole `make signoff SIGNOFF_FLAGS=--release`, which signs off layout 8 again before the ECO, was not run (Open items). Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
+Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--release` on a clean checkout (SIGNOFF PASS, run record Release 1.0). Release 1.1 is layout 8 at commit 516139d, built by the flow of commit 7fe73f0, from the same command on a clean checkout (SIGNOFF PASS, 29 checks, run record Release 1.1), which repeated the figures recorded on layout 8 (run record Hold buffers, timing buffers and bank clocks, layout 8). The hold buffer count of 1.1 comes from `make added-cells`, which `make signoff` runs only for the ECO, on the working build of commit 7fe73f0, whose final DEF the release build repeated byte for byte; that of 1.0 from the same count on layout 7 (run record Macro clock slew and hold margin, layout 7). Release 1.2 is ECO 1 on layout 8 at commit ad0d711 (Functional ECO 1), from `make signoff-eco1 SIGNOFF_FLAGS=--release` on a clean checkout, which rebuilt layout 8 and the ECO from an empty build folder (SIGNOFF PASS, 30 checks, the goals of ECO 1 met, run record Release 1.2). Its record is a sign-off run of its own with `--record` on the same ECO, whose final DEF the release build repeated byte for byte. The SLVT share, the refetch latency, the hold buffer count and the DRC of the windows that the ECO's draw missed come from the own checks of the same release run. The whole `make signoff SIGNOFF_FLAGS=--release`, which signs off layout 8 again before the ECO, was not run (Open items). Timing is at SS (0.63 V, 100 C), hold also at FF, with 5% OCV.
 
 | Target | Limit | 1.0 | 1.1 | 1.2 (ECO 1) |
 |---|---|---|---|---|
