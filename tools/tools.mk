@@ -103,14 +103,24 @@ refetch-netlist: $(BENCH_FILES) flow/checks/refetch_table.py
 	  --macros $(MACRO_MODELS) --simulate "$(SIMULATE) -f {files} --top {top}" --out $(BUILD_DIR)/refetch/netlist \
 	  --log $(BUILD_DIR)/refetch/netlist/simulation.log --table $(BUILD_DIR)/views/refetch_netlist.csv --limit $(REFETCH_LIMIT)
 
-# registers whose next state differs between layout 8's synthesized netlist and the resynthesized
-# patched RTL, compared register by register, a new register against a partner with a constant input;
-# the checker runs in the real folder, inputs below it
-ECO1_DIFF_DIR = $(realpath $(BUILD_DIR))/eco1/diff
-$(ECO1_DIR)/registers.txt: $(NETLIST) $(ECO1_NETLIST) tools/eco_diff.yaml tools/eco_registers.py eco/partner_registers.py eco/gate_patch.py
-	rm -rf $(ECO1_DIFF_DIR) && mkdir -p $(ECO1_DIFF_DIR)/in
-	python3 eco/partner_registers.py --frozen $(NETLIST) --patched $(ECO1_NETLIST) --top $(DESIGN) --out $(ECO1_DIFF_DIR)/in/frozen.v
-	cp $(ECO1_NETLIST) $(ECO1_DIFF_DIR)/in/patched.v
-	sed -e "s|@LIBS@|[$(EQUIV_LIBS)]|" -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|' tools/eco_diff.yaml > $(ECO1_DIFF_DIR)/job.yaml
-	cd $(ECO1_DIFF_DIR) && $(EQUIV) --config job.yaml > diff.log 2>&1; test $$? -le 2 || { tail -5 diff.log; exit 1; }
-	python3 tools/eco_registers.py $(ECO1_DIFF_DIR)/report.json $@
+# registers whose next state differs between the synthesized netlist that an ECO starts from and its
+# resynthesized patched RTL, compared register by register, a new register against a partner with a
+# constant input; the checker runs in the real folder, inputs below it. Arguments: the ECO's folder,
+# directly under the build folder, and the netlist it starts from
+define eco_registers
+rm -rf $(realpath $(BUILD_DIR))/$(notdir $(1))/diff && mkdir -p $(realpath $(BUILD_DIR))/$(notdir $(1))/diff/in
+python3 eco/partner_registers.py --frozen $(2) --patched $(1)/synth/$(DESIGN).v --top $(DESIGN) \
+  --out $(realpath $(BUILD_DIR))/$(notdir $(1))/diff/in/frozen.v
+cp $(1)/synth/$(DESIGN).v $(realpath $(BUILD_DIR))/$(notdir $(1))/diff/in/patched.v
+sed -e "s|@LIBS@|[$(EQUIV_LIBS)]|" -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|' tools/eco_diff.yaml \
+  > $(realpath $(BUILD_DIR))/$(notdir $(1))/diff/job.yaml
+cd $(realpath $(BUILD_DIR))/$(notdir $(1))/diff && $(EQUIV) --config job.yaml > diff.log 2>&1; test $$? -le 2 || { tail -5 diff.log; exit 1; }
+python3 tools/eco_registers.py $(realpath $(BUILD_DIR))/$(notdir $(1))/diff/report.json $(1)/registers.txt
+endef
+
+ECO_REGISTER_INPUTS = tools/eco_diff.yaml tools/eco_registers.py eco/partner_registers.py eco/gate_patch.py
+$(ECO1_DIR)/registers.txt: $(NETLIST) $(ECO1_NETLIST) $(ECO_REGISTER_INPUTS)
+	$(call eco_registers,$(ECO1_DIR),$(NETLIST))
+
+$(ECO2_DIR)/registers.txt: $(ECO1_NETLIST) $(ECO2_NETLIST) $(ECO_REGISTER_INPUTS)
+	$(call eco_registers,$(ECO2_DIR),$(ECO1_NETLIST))
