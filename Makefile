@@ -13,11 +13,17 @@ KLAYOUT ?= klayout
 SCAN ?= 1
 OPENROAD ?= openroad
 
-# functional ECO 1 on layout 8, built under layout 8's folder
+# functional ECOs 1 and 2, built under layout 8's folder; ECO 2 carries ECO 1's patches too
 ECO1_DIR = $(BUILD_DIR)/eco1
 ECO1_SRC = $(ECO1_DIR)/src
 ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO1_NETLIST = $(ECO1_DIR)/synth/$(DESIGN).v
+ECO1_RUNS =
+ECO2_DIR = $(BUILD_DIR)/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_PATCHES = $(ECO1_PATCHES) eco/eco2_rtl.patch eco/eco2_bench.patch
+ECO2_NETLIST = $(ECO2_DIR)/synth/$(DESIGN).v
+ECO2_RUNS = +test=commit_across_reset +test=commit_in_reset +test=read_across_reset +test=reset_release
 
 # the synthesis and layout tools, by name and options
 -include tools/tools.mk
@@ -180,14 +186,14 @@ reset-paths: $(NETLIST) flow/checks/reset_paths.tcl
 
 # continuous integration: the sign-off command's function checks, the flow through global placement,
 # equivalence of the placed netlist, the early constraint and tap checks, the floorplan targets, the reset paths
-# and the age proof, and the bench of ECO 1, in three branches side by side, each logged to its own file
+# and the age proof, and the benches of the ECOs, in three branches side by side, each logged to its own file
 SIGNOFF ?= signoff
 # seven jobs beside the layout's eight threads keep the two main branches within the machine's 15 cores,
-# and the ECO's bench runs at two jobs beside them
+# and the ECOs' benches run at two jobs beside them
 CI_FUNCTION_JOBS ?= 7
-CI_LOGS = $(BUILD_DIR)/logs/ci-function.log $(BUILD_DIR)/logs/ci-layout.log $(BUILD_DIR)/logs/ci-eco1.log
-CI_ECO1_JOBS ?= 2
-.PHONY: ci-function ci-layout ci-eco1
+CI_LOGS = $(BUILD_DIR)/logs/ci-function.log $(BUILD_DIR)/logs/ci-layout.log $(BUILD_DIR)/logs/ci-eco.log
+CI_ECO_JOBS ?= 2
+.PHONY: ci-function ci-layout ci-eco
 
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci -j $(CI_FUNCTION_JOBS)
@@ -200,19 +206,20 @@ ci-layout:
 	$(MAKE) targets
 	$(MAKE) reset-paths
 
-# the patched RTL and bench of ECO 1, checked by the command on its own configuration
-ci-eco1:
-	$(MAKE) eco1-src
-	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO1_DIR)/signoff-ci -j $(CI_ECO1_JOBS)
+# the patched RTL and bench of each ECO, checked by the command on the ECO's own configuration
+ci-eco:
+	$(MAKE) eco1-src eco2-src
+	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO1_DIR)/signoff-ci -j $(CI_ECO_JOBS)
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench --out $(ECO2_DIR)/signoff-ci -j $(CI_ECO_JOBS)
 
 # ci fails when any branch fails, once all have ended, and prints the end of each failed branch's log
 ci:
 	@mkdir -p $(BUILD_DIR)/logs
-	@echo "ci: function checks in $(word 1,$(CI_LOGS)), layout checks in $(word 2,$(CI_LOGS)), ECO 1 in $(word 3,$(CI_LOGS))"
+	@echo "ci: function checks in $(word 1,$(CI_LOGS)), layout checks in $(word 2,$(CI_LOGS)), the ECOs in $(word 3,$(CI_LOGS))"
 	@trap 'kill $$function $$layout $$eco 2>/dev/null; exit 1' INT TERM; \
 	  $(MAKE) --no-print-directory ci-function > $(word 1,$(CI_LOGS)) 2>&1 & function=$$!; \
 	  $(MAKE) --no-print-directory ci-layout > $(word 2,$(CI_LOGS)) 2>&1 & layout=$$!; \
-	  $(MAKE) --no-print-directory ci-eco1 > $(word 3,$(CI_LOGS)) 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory ci-eco > $(word 3,$(CI_LOGS)) 2>&1 & eco=$$!; \
 	  failed=""; \
 	  wait $$function || failed="$$failed $(word 1,$(CI_LOGS))"; \
 	  wait $$layout || failed="$$failed $(word 2,$(CI_LOGS))"; \
@@ -229,12 +236,17 @@ signoff: gds views picture
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 	$(MAKE) scan-check reset-x-check reset-paths targets slvt macro-clocks view-timing drc-undrawn
 	$(MAKE) signoff-eco1
+	$(MAKE) signoff-eco2
 
-# ECO 1 alone; layout 8 is built first when it is absent
-.PHONY: signoff-eco1
+# one ECO alone; the layouts it starts from are built first when they are absent
+.PHONY: signoff-eco1 signoff-eco2
 signoff-eco1: eco1-views
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j 6 $(SIGNOFF_FLAGS) --out $(ECO1_DIR)/signoff/$(DESIGN)
 	$(MAKE) eco1-checks
+
+signoff-eco2: eco2-views
+	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j 6 $(SIGNOFF_FLAGS) --out $(ECO2_DIR)/signoff/$(DESIGN)
+	$(MAKE) eco2-checks
 
 # proof that the tie contexts' age counter changes no output of the block (mutant 26 of the sign-off's
 # draw lies there), in two halves, the tie port and the register interface; each has a negative control that must fail
@@ -256,47 +268,77 @@ clean-layout:
 
 FORCE:
 
-# functional ECO 1 on layout 8: the RTL and bench patches applied to a copy under the build folder, the
-# gate patch from the resynthesized copy, the layout script on layout 8's database, and the views and
-# own checks of layout 8 run again on the ECO's folder; make never rebuilds a stage there, only the ECO
-ECO1_MAKE = $(MAKE) --no-print-directory -o $(ECO1_DIR)/finish.stamp BUILD_DIR=$(ECO1_DIR) \
-  DESIGN_JSON=$(ECO1_SRC)/design.json NETLIST=$(ECO1_NETLIST)
-.PHONY: eco1 eco1-src eco1-synth eco1-views eco1-checks
+# Functional ECOs. ECO 1 runs on layout 8 and ECO 2 on ECO 1. Each applies its patches, and those of the
+# ECOs before it, to a copy of the RTL and bench under the build folder, takes the gate patch from the
+# resynthesized copy, runs the ECO script on the database before it, and then runs the views and own
+# checks of layout 8 on its own folder; make never rebuilds a stage there, only the ECO
+ECO_MAKE = $(MAKE) --no-print-directory -o $(1)/finish.stamp BUILD_DIR=$(1) DESIGN_JSON=$(1)/src/design.json NETLIST=$(1)/synth/$(DESIGN).v
+ECO1_MAKE = $(call ECO_MAKE,$(ECO1_DIR))
+ECO2_MAKE = $(call ECO_MAKE,$(ECO2_DIR))
+ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+.PHONY: eco1 eco1-src eco1-synth eco1-views eco1-checks eco2 eco2-src eco2-synth eco2-views eco2-checks
 
-eco1-src: $(ECO1_SRC)/design.json
-$(ECO1_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES)
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
-	  design["bench"]["files"] = [sys.argv[2] + "/" + name for name in design["bench"]["files"]]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO1_SRC) $@.new
-	mv $@.new $@
-
-eco1-synth: $(ECO1_NETLIST)
-$(ECO1_NETLIST): $(ECO1_SRC)/design.json tools/synth.tcl $(SYNTH_SDC)
-	$(ECO1_MAKE) synth
+# the patched copy: ECO folder, patches, runs that the patched bench adds. The resynthesized netlist's
+# registers keep the names they have in the layout that the ECO starts from (eco/register_names.py)
+define eco_source
+rm -rf $(1)/src && mkdir -p $(1)/src
+cp -r rtl tb $(1)/src/
+for patch in $(2); do patch -d $(1)/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+python3 eco/eco_design.py --design $(DESIGN_JSON) --source $(1)/src $(addprefix --run ,$(3)) --out $(1)/src/design.json.new
+mv $(1)/src/design.json.new $(1)/src/design.json
+endef
 
 # the changed registers' cones, from the resynthesized netlist
-ECO1_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-$(ECO1_DIR)/gate_patch.json: $(ECO1_DIR)/registers.txt eco/gate_patch.py
-	python3 eco/gate_patch.py --netlist $(ECO1_NETLIST) --top $(DESIGN) $(addprefix --lef ,$(ECO1_LEFS)) \
-	  --registers $(ECO1_DIR)/registers.txt --out $@ --tcl $(ECO1_DIR)/gate_patch.tcl
+define eco_gate_patch
+python3 eco/gate_patch.py --netlist $(1)/synth/$(DESIGN).v --top $(DESIGN) $(addprefix --lef ,$(ECO_LEFS)) \
+  --registers $(1)/registers.txt --out $(1)/gate_patch.json --tcl $(1)/gate_patch.tcl
+endef
 
-# the layout ECO, redone when the content of its inputs changes
-eco1_inputs = $(BUILD_DIR)/finish.stamp $(ECO1_DIR)/gate_patch.json $(ECO1_DIR)/gate_patch.tcl eco/eco1.tcl $(ECO_HOOKS) $(FLOW_SCRIPTS) $(SDC_FILE)
+# the layout ECO: ECO name, start folder; redone when the content of its inputs changes
+functional_eco_inputs = $(2)/finish.stamp $(1)/gate_patch.json $(1)/gate_patch.tcl eco/functional_eco.tcl $(ECO_HOOKS) $(FLOW_SCRIPTS) $(SDC_FILE)
+define eco_layout
+rm -f $(1)/$(DESIGN).gds $(1)/$(DESIGN).png
+ECO_NAME=$(notdir $(1)) ECO_DIR=$(1) BUILD_DIR=$(2) GATE_PATCH=$(1)/gate_patch.tcl ECO_HOOKS=$(ECO_HOOKS) \
+  $(LAYOUT) eco/functional_eco.tcl 2>&1 | tee $(1)/logs/$(notdir $(1)).log
+cp $(1)/$(notdir $(1)).inputs $(1)/finish.stamp
+cp $(1)/$(notdir $(1)).inputs $(1)/final.stamp
+endef
+
+# the own checks and cell counts of layout 8 on an ECO's layout and patched RTL; the floorplan targets are
+# left out, because an ECO moves no start cell. They read the views of make ecoN-views and the ECO's sign-off
+# run. DRC: the windows that the ECO's cells and rerouted wires touch, less those that the ECO's sign-off
+# draws covered, go to the flow's deck
+define eco_checks
+$(call ECO_MAKE,$(1)) scan-check reset-x-check reset-paths slvt macro-clocks view-timing added-cells
+python3 flow/checks/drc_windows.py --gds $(1)/$(DESIGN).gds --json $(1)/drc_draws.json \
+  --jobs $(THREADS) $(1)/signoff/$(DESIGN)/drc 2>&1 | tee $(1)/logs/drc_draws.log
+python3 eco/eco_windows.py --def $(1)/final.def --gds $(1)/$(DESIGN).gds \
+  --cells $(1)/reports/added_cells.txt --nets $(1)/reports/rerouted_nets.txt \
+  --drawn $(1)/drc_draws.json --out $(1)/drc_windows_undrawn.json 2>&1 | tee $(1)/logs/eco_windows.log
+$(call ECO_MAKE,$(1)) drc-undrawn DRC_DRAWN=$(1)/drc_windows_undrawn.json DRC_SELECT="--only $(1)/drc_windows_undrawn.json"
+endef
+
+# ECO 1 on layout 8: the completion's cycle count
+eco1-src: $(ECO1_SRC)/design.json
+$(ECO1_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES) eco/eco_design.py
+	$(call eco_source,$(ECO1_DIR),$(ECO1_PATCHES),$(ECO1_RUNS))
+
+eco1-synth: $(ECO1_NETLIST)
+$(ECO1_NETLIST): $(ECO1_SRC)/design.json tools/synth.tcl $(SYNTH_SDC) eco/register_names.py
+	$(ECO1_MAKE) synth
+	python3 eco/register_names.py --start $(NETLIST) --netlist $@ --top $(DESIGN)
+
+$(ECO1_DIR)/gate_patch.json: $(ECO1_DIR)/registers.txt eco/gate_patch.py
+	$(call eco_gate_patch,$(ECO1_DIR))
+
 $(ECO1_DIR)/eco1.inputs: FORCE $(ECO1_DIR)/gate_patch.json $(BUILD_DIR)/finish.stamp
 	@mkdir -p $(ECO1_DIR)/logs
-	@md5sum $(eco1_inputs) > $@.new
+	@md5sum $(call functional_eco_inputs,$(ECO1_DIR),$(BUILD_DIR)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO1_DIR)/finish.stamp: $(ECO1_DIR)/eco1.inputs
-	rm -f $(ECO1_DIR)/$(DESIGN).gds $(ECO1_DIR)/$(DESIGN).png
-	ECO_DIR=$(ECO1_DIR) GATE_PATCH=$(ECO1_DIR)/gate_patch.tcl ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT) eco/eco1.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco1.log
-	cp $< $@
-	cp $< $(ECO1_DIR)/final.stamp
+	$(call eco_layout,$(ECO1_DIR),$(BUILD_DIR))
 
 eco1: $(ECO1_DIR)/finish.stamp
 
@@ -304,16 +346,34 @@ eco1: $(ECO1_DIR)/finish.stamp
 eco1-views: eco1
 	$(ECO1_MAKE) gds views picture PICTURE_MARK=$(ECO1_DIR)/reports/added_cells.txt
 
-# the own checks and cell counts of layout 8 on the ECO's layout and patched RTL; the floorplan targets are left out,
-# because the ECO moves no start cell. They read the views of make eco1-views and the ECO's sign-off run.
-# DRC: the windows that the ECO's cells and rerouted wires touch, less those that the ECO's sign-off
-# draws covered, go to the flow's deck
 eco1-checks: eco1
-	$(ECO1_MAKE) scan-check reset-x-check reset-paths slvt macro-clocks view-timing added-cells
-	python3 flow/checks/drc_windows.py --gds $(ECO1_DIR)/$(DESIGN).gds --json $(ECO1_DIR)/drc_draws.json \
-	  --jobs $(THREADS) $(ECO1_DIR)/signoff/$(DESIGN)/drc 2>&1 | tee $(ECO1_DIR)/logs/drc_draws.log
-	python3 eco/eco_windows.py --def $(ECO1_DIR)/final.def --gds $(ECO1_DIR)/$(DESIGN).gds \
-	  --cells $(ECO1_DIR)/reports/added_cells.txt --nets $(ECO1_DIR)/reports/rerouted_nets.txt \
-	  --drawn $(ECO1_DIR)/drc_draws.json --out $(ECO1_DIR)/drc_windows_undrawn.json 2>&1 | tee $(ECO1_DIR)/logs/eco_windows.log
-	$(ECO1_MAKE) drc-undrawn DRC_DRAWN=$(ECO1_DIR)/drc_windows_undrawn.json DRC_SELECT="--only $(ECO1_DIR)/drc_windows_undrawn.json"
+	$(call eco_checks,$(ECO1_DIR))
 
+# ECO 2 on ECO 1: the APB crossing's answer to an access that meets a core reset
+eco2-src: $(ECO2_SRC)/design.json
+$(ECO2_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO2_PATCHES) eco/eco_design.py
+	$(call eco_source,$(ECO2_DIR),$(ECO2_PATCHES),$(ECO2_RUNS))
+
+eco2-synth: $(ECO2_NETLIST)
+$(ECO2_NETLIST): $(ECO2_SRC)/design.json tools/synth.tcl $(SYNTH_SDC) eco/register_names.py
+	$(ECO2_MAKE) synth
+	python3 eco/register_names.py --start $(ECO1_NETLIST) --netlist $@ --top $(DESIGN)
+
+$(ECO2_DIR)/gate_patch.json: $(ECO2_DIR)/registers.txt eco/gate_patch.py
+	$(call eco_gate_patch,$(ECO2_DIR))
+
+$(ECO2_DIR)/eco2.inputs: FORCE $(ECO2_DIR)/gate_patch.json $(ECO1_DIR)/finish.stamp
+	@mkdir -p $(ECO2_DIR)/logs
+	@md5sum $(call functional_eco_inputs,$(ECO2_DIR),$(ECO1_DIR)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_DIR)/finish.stamp: $(ECO2_DIR)/eco2.inputs
+	$(call eco_layout,$(ECO2_DIR),$(ECO1_DIR))
+
+eco2: $(ECO2_DIR)/finish.stamp
+
+eco2-views: eco2
+	$(ECO2_MAKE) gds views picture PICTURE_MARK=$(ECO2_DIR)/reports/added_cells.txt
+
+eco2-checks: eco2
+	$(call eco_checks,$(ECO2_DIR))

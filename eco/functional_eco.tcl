@@ -4,9 +4,10 @@ if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
 }
 set ::clock_tree_built 1
 set eco_dir $::env(ECO_DIR)
+set eco_name $::env(ECO_NAME)
 file mkdir $eco_dir [file join $eco_dir reports]
 
-# layout 8, routed and filled, with its extracted wires
+# the start layout, routed and filled, with its extracted wires
 read_libraries
 read_db [stage_file final odb]
 read_constraints
@@ -22,7 +23,7 @@ proc db_name {name} {
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst [db_name $name]]
   if {$inst eq "NULL"} {
-    error "eco1: no instance $name in the layout"
+    error "$::eco_name: no instance $name in the layout"
   }
   return $inst
 }
@@ -37,7 +38,7 @@ proc manhattan {a b} {
 }
 
 proc new_cell {inst} {
-  string match eco1* [$inst getName]
+  string match $::eco_name* [$inst getName]
 }
 
 # what every net touches before the edits, for the nets to be routed again; the flow's own ECO stage
@@ -69,15 +70,15 @@ source $::env(GATE_PATCH)
 
 set output_nets {}
 
-# registers that layout 8 lacks are added under their own names, as the scan flop of their drive
+# registers that the start layout lacks are added under their own names, as the scan flop of their drive
 set new_registers {}
 dict for {register master_name} [dict get $patch register_masters] {
   if {[$block findInst [db_name $register]] ne "NULL"} continue
   if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
-    error "eco1: new register $register is a $master_name, which has no scan twin"
+    error "$::eco_name: new register $register is a $master_name, which has no scan twin"
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] [db_name $register]]
-  set net [odb::dbNet_create $block eco1_[dict size $new_registers]_QN]
+  set net [odb::dbNet_create $block ${::eco_name}_[dict size $new_registers]_QN]
   [$inst findITerm QN] connect $net
   dict set new_registers [$inst getName] $inst
 }
@@ -91,7 +92,7 @@ proc source_net {node} {
   if {[dict exists $node leaf]} {
     set iterm [[find_inst [dict get $node leaf]] findITerm [dict get $node pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco1: leaf [dict get $node leaf]/[dict get $node pin] has no net in the layout"
+      error "$::eco_name: leaf [dict get $node leaf]/[dict get $node pin] has no net in the layout"
     }
     return [$iterm getNet]
   }
@@ -103,7 +104,7 @@ proc source_net {node} {
     }
     return $net
   }
-  error "eco1: a constant in a cone needs a tie cell, which this script does not add"
+  error "$::eco_name: a constant in a cone needs a tie cell, which this script does not add"
 }
 
 # A copied cell whose inputs all lie on nets of the layout reuses a cell of the layout that has the same
@@ -185,23 +186,23 @@ foreach cell [dict get $patch cells] {
   }
   set master [[ord::get_db] findMaster [dict get $cell master]]
   if {$master eq "NULL"} {
-    error "eco1: no master [dict get $cell master]"
+    error "$::eco_name: no master [dict get $cell master]"
   }
-  set inst [odb::dbInst_create $block $master eco1[dict get $cell name]]
+  set inst [odb::dbInst_create $block $master $::eco_name[dict get $cell name]]
   if {$inst eq "NULL"} {
-    error "eco1: instance eco1[dict get $cell name] exists already"
+    error "$::eco_name: instance $::eco_name[dict get $cell name] exists already"
   }
   dict set new_cells [dict get $cell name] $inst
   dict for {pin net} $nets {
     [$inst findITerm $pin] connect $net
   }
   dict for {pin name} [dict get $cell outputs] {
-    set net [odb::dbNet_create $block eco1_[dict get $cell name]_$pin]
+    set net [odb::dbNet_create $block ${::eco_name}_[dict get $cell name]_$pin]
     [$inst findITerm $pin] connect $net
     dict set output_nets "[dict get $cell name]/$pin" $net
   }
 }
-puts "eco1: [llength [dict get $patch cells]] cells in the cones, $reused of them found in the layout"
+puts "$::eco_name: [llength [dict get $patch cells]] cells in the cones, $reused of them found in the layout"
 
 # each changed register's data input moves to its new cone
 set old_nets {}
@@ -215,10 +216,13 @@ dict for {register node} [dict get $patch registers] {
 }
 
 # logic left without a load is removed, back to the cells that still have one
+# a net can be listed twice, by two removed cells that it fed
 set removed {}
+set destroyed_nets {}
 while {[llength $old_nets]} {
   set net [lindex $old_nets 0]
   set old_nets [lrange $old_nets 1 end]
+  if {[dict exists $destroyed_nets $net]} continue
   if {[llength [$net getBTerms]]} continue
   set driver ""
   set loaded 0
@@ -249,13 +253,14 @@ while {[llength $old_nets]} {
     odb::dbWire_destroy [$net getWire]
   }
   odb::dbNet_destroy $net
+  dict set destroyed_nets $net 1
 }
-puts "eco1: [dict size $new_cells] cells and [dict size $new_registers] registers added, [llength $removed] cells removed as dead"
+puts "$::eco_name: [dict size $new_cells] cells and [dict size $new_registers] registers added, [llength $removed] cells removed as dead"
 set out [open [file join $eco_dir reports removed_cells.txt] w]
 puts $out [join [lsort $removed] \n]
 close $out
 
-# First places. A cell that drives a register of layout 8 stands at that register, and a new register
+# First places. A cell that drives a register of the start layout stands at that register, and a new register
 # at the cell that drives it, so that the copied logic stays beside its inputs and only the register
 # outputs cross the block. The rest take the mean of the pins they connect to, where a net of high
 # fanout, such as the reset from the fourth synchronizer stage, pulls nothing: it is joined later at
@@ -310,7 +315,7 @@ proc movable_name {inst} {
     return [$inst getName]
   }
   if {[new_cell $inst]} {
-    return [string range [$inst getName] 4 end]
+    return [string range [$inst getName] [string length $::eco_name] end]
   }
   return ""
 }
@@ -348,7 +353,7 @@ dict for {name inst} $movable {
   $inst setPlacementStatus PLACED
 }
 
-# nets reached from a net through buffers of layout 8
+# nets reached from a net through buffers of the start layout
 proc branches {net} {
   set nets [list $net]
   set found {}
@@ -396,7 +401,7 @@ proc join_nearest {iterm tree} {
     }
   }
   if {$best eq ""} {
-    error "eco1: no branch for [[$iterm getInst] getName]"
+    error "$::eco_name: no branch for [[$iterm getInst] getName]"
   }
   if {[$iterm getNet] ne $best} {
     if {[$iterm getNet] ne "NULL"} {
@@ -423,7 +428,7 @@ foreach node_leaf [dict get $patch leaves] {
     }
   }
 }
-puts "eco1: $moved_inputs inputs joined a nearer branch of their register's buffer tree"
+puts "$::eco_name: $moved_inputs inputs joined a nearer branch of their register's buffer tree"
 
 # New registers take their clock from the nearest leaf net of the core clock tree, no leaf taking
 # more than four of them, and their scan enable from the nearest branch of the scan_en tree.
@@ -480,7 +485,7 @@ dict for {register inst} $new_registers {
   dict incr leaf_load $best
   join_nearest [$inst findITerm SE] $scan_enable_tree
 }
-puts "eco1: [dict size $new_registers] new registers on [dict size $leaf_load] clock tree leaves:\
+puts "$::eco_name: [dict size $new_registers] new registers on [dict size $leaf_load] clock tree leaves:\
  [join [lmap {net count} $leaf_load { string cat [$net getName] " " $count }] {, }]"
 
 # The new registers are stitched as one segment into the core chain, behind the scan flop nearest to
@@ -495,6 +500,33 @@ proc scan_successor {inst} {
   }
   return ""
 }
+# A new synchronizer's stages stay together in the order of the data: each stage but the last then
+# feeds only the next stage, through its inverter and at its scan input.
+proc feeds {from to} {
+  set output [[$from findITerm QN] getNet]
+  set input [[$to findITerm D] getNet]
+  if {$input eq $output} {
+    return 1
+  }
+  foreach iterm [$input getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[regexp {^(INV|BUF)} [[$driver getMaster] getName]] && [[$driver findITerm A] getNet] eq $output} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc fed_by_any {registers inst} {
+  foreach other $registers {
+    if {$other ne $inst && [feeds $other $inst]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {[dict size $new_registers]} {
   set remaining [dict values $new_registers]
   set segment {}
@@ -513,14 +545,25 @@ if {[dict size $new_registers]} {
   set head $best
   set tail_input [scan_successor $head]
   set point [center $head]
+  set last ""
   while {[llength $remaining]} {
-    set nearest [lindex $remaining 0]
+    set nearest ""
     foreach inst $remaining {
-      if {[manhattan [center $inst] $point] < [manhattan [center $nearest] $point]} {
+      if {$last ne "" && [feeds $last $inst]} {
         set nearest $inst
+        break
+      }
+    }
+    if {$nearest eq ""} {
+      foreach inst $remaining {
+        if {[fed_by_any $remaining $inst]} continue
+        if {$nearest eq "" || [manhattan [center $inst] $point] < [manhattan [center $nearest] $point]} {
+          set nearest $inst
+        }
       }
     }
     lappend segment $nearest
+    set last $nearest
     set remaining [lsearch -all -inline -not -exact $remaining $nearest]
     set point [center $nearest]
   }
@@ -531,7 +574,7 @@ if {[dict size $new_registers]} {
   }
   $tail_input disconnect
   $tail_input connect $previous
-  puts "eco1: [llength $segment] new registers stitched behind [$head getName], ahead of [[$tail_input getInst] getName]"
+  puts "$::eco_name: [llength $segment] new registers stitched behind [$head getName], ahead of [[$tail_input getInst] getName]"
 }
 global_connect
 
@@ -589,7 +632,7 @@ proc repair {stage} {
   repair_design -slew_margin 5
   set_case_analysis 0 [get_ports scan_en]
   set setup_slack [sta::worst_slack_cmd max]
-  puts "eco1: $stage: setup [sta::format_time $setup_slack 1] after the slew repair"
+  puts "$::eco_name: $stage: setup [sta::format_time $setup_slack 1] after the slew repair"
   if {$setup_slack < $setup_target} {
     unset_dont_use $slvt_cells
     set_dont_use $dont_use
@@ -601,7 +644,7 @@ proc repair {stage} {
   }
   lock_start_cells 0
   legalize
-  puts "eco1: $stage: setup [sta::format_time [sta::worst_slack_cmd max] 1], hold [sta::format_time [sta::worst_slack_cmd min] 1] before routing"
+  puts "$::eco_name: $stage: setup [sta::format_time [sta::worst_slack_cmd max] 1], hold [sta::format_time [sta::worst_slack_cmd min] 1] before routing"
 }
 
 # nets whose pins changed since the last snapshot lose their wires, and are routed again
@@ -618,7 +661,7 @@ proc route_changed {before report} {
       incr touched
     }
   }
-  puts "eco1: $touched nets to route"
+  puts "$::eco_name: $touched nets to route"
   global rerouted
   dict for {name terms} [net_pins] {
     if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
@@ -639,7 +682,7 @@ set build_dir $eco_dir
 extract_stage eco_route
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-puts "eco1: routed: setup [sta::format_time $setup_slack 1], hold [sta::format_time $hold_slack 1]"
+puts "$::eco_name: routed: setup [sta::format_time $setup_slack 1], hold [sta::format_time $hold_slack 1]"
 if {$setup_slack < $setup_target || $hold_slack < $hold_target} {
   set before_second [net_pins]
   global_route -start_incremental
