@@ -44,10 +44,10 @@ Clocks and resets
      - The router's endpoint is balanced against the block's clock arrival at its port registers, which the Liberty views state.
    * - ``pclk``
      - APB clock, 100 MHz
-     - Asynchronous to ``clk``. No phase relation is needed.
+     - Asynchronous to ``clk``. No phase relation is needed, but ``clk`` must run at least four times as fast as ``pclk`` in mode ``func``.
    * - ``rst_n``
      - core reset, shared with the router's and the queue manager's endpoints
-     - Synchronized inside: the registers enter reset at the third or fourth ``clk`` edge after the pin falls and leave it at the fourth edge after the pin rises. ``clk`` must run across both, because the registers reset synchronously. After the reset, software writes the scratch bases and COMMIT before the engine takes a descriptor.
+     - Synchronized inside: the registers enter reset at the third or fourth ``clk`` edge after the pin falls and leave it at the fourth edge after the pin rises. ``clk`` must run across both, because the registers reset synchronously. ``rst_n`` must stay low across at least four rising edges of ``clk``. After the reset, software writes the scratch bases and COMMIT before the engine takes a descriptor.
    * - ``presetn``
      - APB reset
      - Independent of ``rst_n``. Synchronized inside like ``rst_n``, on ``pclk``, which must run across assertion and release.
@@ -55,7 +55,7 @@ Clocks and resets
      - test controller
      - Held at 0 in functional operation.
 
-The APB bus interface carries each access into the core by a request and acknowledge handshake through two-flop synchronizers and keeps ``apb_pready`` low meanwhile, so every access has wait states. The bus fields are held stable while the request crosses. The block's own constraints bound every path of the crossing to one core clock period, and the chip times no path between ``pclk`` and ``clk``. An access reaches the registers only while the core clock runs and the core is out of reset (Interface, Registers and Resets).
+The APB bus interface carries each access into the core by a request and acknowledge handshake through two-flop synchronizers and keeps ``apb_pready`` low meanwhile, so every access has wait states. The bus fields are held stable while the request crosses. The block's own constraints bound every path of the crossing to one core clock period, and the chip times no path between ``pclk`` and ``clk``. ``pclk`` may stop while no APB access is in progress, and ``clk`` while the engine is idle. An access then waits until ``clk`` runs, and it reaches the registers only while the core is out of reset (Interface, Registers and Resets).
 
 Port budgets
 ------------

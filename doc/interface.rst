@@ -153,7 +153,7 @@ Block processing
 
 The engine first reads the block's ceil(N / 64) source lines into its text store. It then runs P = max(1, ceil(log16 N)) merge passes, so N up to 16 takes one pass, up to 256 two, up to 4096 three, and up to 32768 four.
 
-Pass k for k < P writes N records to a scratch region, record j at address base + 8j, little-endian. A record holds the rotation index in bits 15:0 and the first six bytes of the rotation in bits 63:16, first byte in bits 63:56. Pass k writes scratch A when k is odd and scratch B when k is even, and pass k + 1 reads what pass k wrote. After pass k, the region holds the rotations sorted within consecutive runs of 16^k records (the last run may be shorter). A region is written only within [base, base + 8N). Whole beats are written where the region's end allows, and the strobes mark exactly the record bytes.
+Pass k for k < P writes N records to a scratch region, record j at address base + 8j, little-endian. A record holds the rotation index in bits 15:0 and the first six bytes of the rotation in bits 63:16, first byte in bits 63:56. Pass k writes scratch A when k is odd and scratch B when k is even, and pass k + 1 reads what pass k wrote. After pass k, the region holds the rotations sorted within consecutive runs of 16^k records, and run m holds rotations m * 16^k to (m + 1) * 16^k - 1 (the last run may be shorter). A region is written only within [base, base + 8N). Whole beats are written where the region's end allows, and the strobes mark exactly the record bytes.
 
 The last pass writes the N output bytes to the destination, byte j at destination + j, with strobes on exactly those bytes. It then writes the trailer line at destination + 64 * ceil(N / 64), as two beats with every strobe set. Bytes 0 and 1 of the trailer hold the primary index, little-endian, byte 2 holds the tag and bytes 3 to 63 are 0.
 
@@ -171,7 +171,7 @@ Each tie adds one text fetch per 8 compared bytes. The refetch latency of a tie 
 Registers
 ---------
 
-The registers are in the core clock domain. The APB bus interface carries each access across to the core by a handshake, and holds apb_pready low until the core has completed it. Accesses are 32 bits wide and word aligned. An access to an address not in the table ends with apb_pslverr high and read data 0. A write to a read-only register is ignored.
+The registers are in the core clock domain. The APB bus interface carries each access across to the core by a handshake, and holds apb_pready low until the core has completed it. Accesses are 32 bits wide and word aligned. An access to an address not in the table ends with apb_pslverr high and read data 0. A write to a read-only register is ignored and ends without apb_pslverr. A read of a write-only register returns 0 without apb_pslverr.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ The registers are in the core clock domain. The APB bus interface carries each a
      - STATUS
      - RO
      - 0
-     - bit 0 busy, bit 1 configured (a COMMIT write has taken effect since the core reset), bits 7:4 current pass (0 when idle), bits 15:8 blocks completed (wraps)
+     - Bit 0 busy, from taking a descriptor until its completion is sent. Bit 1 configured (a COMMIT write has taken effect since the core reset). Bits 7:4 the pass in progress, 1 to P, until its last write is accepted, otherwise 0. Bits 15:8 completions sent, of any status (wraps).
    * - 0x008
      - LAST
      - RO
@@ -257,12 +257,12 @@ The registers are in the core clock domain. The APB bus interface carries each a
      - 0
      - bank b = 0 to 15: bit 31 set once a tie's first step has started in bank b without waiting, bits 3:0 the largest refetch latency of such steps since the last clear
 
-Unused register bits read 0. Each block copies the committed bases when it starts, so a commit while a block runs takes effect from the next block. The first step of a tie starts in the bank that holds byte (i + 6) mod N of the rotation on the node's first input, where i is that rotation's index. A step waits when its request is not granted in the cycle after the tie request, because another requester holds a bank or another tie of the same level goes first. A step whose two rotations need two rows of one bank is split into two requests, and counts as waiting too.
+Unused register bits read 0. Each block copies the committed bases when it starts, so a commit while a block runs takes effect from the next block. The first step of a tie starts in the bank that holds byte (i + 6) mod N of the rotation on the node's first input, the one fed by the lower-numbered leaves, where i is that rotation's index. A step waits when its request is not granted in the cycle after the tie request, because another requester holds a bank or another tie of the same level goes first. A step whose two rotations need two rows of one bank is split into two requests, and counts as waiting too.
 
 Resets
 ------
 
-rst_n resets the core domain: every register above, the descriptor buffer, the credit counts and any running block. presetn resets only the APB bus interface. Each reset input passes a synchronizer that asserts at once and releases on the second rising edge of its clock after the input rises, followed by two more stages, so that the registers enter reset at a clock edge: they take their reset values at the third or fourth rising edge after the input falls, and run normally from the fifth rising edge after the input rises. For a reset input that changes between two edges, the core leaves reset at the fourth rising edge of clk after rst_n rises, and the APB bus interface at the fourth rising edge of pclk after presetn rises.
+rst_n resets the core domain: every register above, the descriptor buffer, the credit counts and any running block. presetn resets only the APB bus interface. Each reset input passes a synchronizer that asserts at once and releases on the second rising edge of its clock after the input rises, followed by two more stages, so that the registers enter reset at a clock edge: they take their reset values at the third or fourth rising edge after the input falls, and run normally from the fifth rising edge after the input rises. For a reset input that changes between two edges, the core leaves reset at the fourth rising edge of clk after rst_n rises, and the APB bus interface at the fourth rising edge of pclk after presetn rises. rst_n must stay low across at least four rising edges of clk.
 
 After a core reset, the engine grants its four descriptor credits only once both conditions hold: 16 cycles have passed since the core left reset, so that the first credit is transferred no earlier than the 22nd rising edge of clk after rst_n rises; and a COMMIT write has taken effect since the reset, which STATUS bit 1 shows. The credits are transferred at four consecutive edges. The first is transferred at the 22nd edge if the COMMIT has taken effect by then, and otherwise before the COMMIT write's access ends. Until the commit, the engine takes no descriptor, so no block runs with scratch bases that the APB side has not written since the reset. The engine's completion credit count is 0 after the reset, and it counts the completion credits transferred from the fifth rising edge of clk after rst_n rises. A block that was running is lost without a completion.
 
@@ -275,4 +275,4 @@ No port accepts a transfer while the logic behind it is in reset. fab_rd_rsp_rea
 Scan
 ----
 
-With scan_en high, both clocks run at 10 ns from one test clock, and the eight scan chains shift from scan_in[k] to scan_out[k]. A lockup latch joins the APB domain's registers to the core domain's within their chain. The reset synchronizers are not scanned. The flops of the scan cells hold their inverted data, so a chain may invert the shifted data. scan_out is 0 in the RTL, and the chains are stitched after placement.
+With scan_en high, both clocks run at 10 ns from one test clock, and the eight scan chains shift from scan_in[k] to scan_out[k]. A lockup latch joins the APB domain's registers to the core domain's within their chain. The two clearing stages of each reset synchronizer are not scanned. The flops of the scan cells hold their inverted data, so a chain may invert the shifted data. scan_out is 0 in the RTL, and the chains are stitched after placement.

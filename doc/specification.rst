@@ -408,7 +408,7 @@ The block has full scan on eight chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Leaf count
 ----------
 
-The leaf count L is the sizing parameter, 16 or 32. It sets the node count (L - 1), the levels and tie ports (log2 L), the crossbar's requesters (log2 L + 1) and the records per leaf (512 / L). The sixteen banks and four leaf RAMs stay at either value. L = 8 is excluded, because a 4 KB block then takes four passes (16,384 record cycles) and misses the throughput target. L = 32 keeps three passes at 4 KB, needs one pass fewer above 4 KB (three at 32 KB), and halves a leaf's buffer to two lines, so its single-leaf rate (Leaf refill) falls to 16 records in 36 cycles. L is set once after the first synthesis, to whichever value gives a cell count nearer the requirements' estimate of 50,000 (Size). Interface states the pass count and run lengths for L = 16, and a change to 32 changes those sections too.
+The leaf count L sets the node count (L - 1), the levels and tie ports (log2 L), the crossbar's requesters (log2 L + 1) and the records per leaf (512 / L). The sixteen banks and four leaf RAMs do not depend on it. L was chosen between 16 and 32 at the first synthesis, as the value whose cell count lay nearer the requirements' estimate of 50,000 (Size), and is 16. The RTL sorts only at L = 16, and the L = 32 copy of ``make synth-leaves`` serves only that size comparison. L = 8 was excluded, because a 4 KB block would then take four passes (16,384 record cycles) and miss the throughput target. L = 32 would keep three passes at 4 KB and save one pass above 4 KB (three at 32 KB), but it would halve a leaf's buffer to two lines, so the single-leaf rate (Leaf refill) would fall to 16 records in 36 cycles. Interface states the pass count and run lengths for L = 16.
 
 Size
 ----

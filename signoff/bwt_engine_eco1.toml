@@ -48,7 +48,7 @@ except = [
   "_140261_",
   "_140262_",
 ]
-reason = "the clock tree gains the 64 registers that the ECO adds (the count and its stamp); the 32 cells listed by name drove the 1.1 data inputs of the completion register's bits 63:32 and are removed, left without a load (eco/eco1.tcl writes their names to build/eco1/reports/removed_cells.txt)"
+reason = "the clock tree gains the 64 registers that the ECO adds (the count and its stamp); the 32 cells listed by name drove the 1.1 data inputs of the completion register's bits 63:32 and are removed, left without a load (eco/functional_eco.tcl writes their names to build/eco1/reports/removed_cells.txt)"
 
 # ECO 1 targets against release 1.1 (layout 8)
 [[goal]]
