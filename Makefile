@@ -18,12 +18,10 @@ ECO1_DIR = $(BUILD_DIR)/eco1
 ECO1_SRC = $(ECO1_DIR)/src
 ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO1_NETLIST = $(ECO1_DIR)/synth/$(DESIGN).v
-ECO1_RUNS =
 ECO2_DIR = $(BUILD_DIR)/eco2
 ECO2_SRC = $(ECO2_DIR)/src
 ECO2_PATCHES = $(ECO1_PATCHES) eco/eco2_rtl.patch eco/eco2_bench.patch
 ECO2_NETLIST = $(ECO2_DIR)/synth/$(DESIGN).v
-ECO2_RUNS = +test=commit_across_reset +test=commit_in_reset +test=read_across_reset +test=reset_release
 
 # the synthesis and layout tools, by name and options
 -include tools/tools.mk
@@ -279,13 +277,13 @@ ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22012
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 .PHONY: eco1 eco1-src eco1-synth eco1-views eco1-checks eco2 eco2-src eco2-synth eco2-views eco2-checks
 
-# the patched copy: ECO folder, patches, runs that the patched bench adds. The resynthesized netlist's
+# the patched copy: ECO folder, patches. The resynthesized netlist's
 # registers keep the names they have in the layout that the ECO starts from (eco/register_names.py)
 define eco_source
 rm -rf $(1)/src && mkdir -p $(1)/src
 cp -r rtl tb $(1)/src/
 for patch in $(2); do patch -d $(1)/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
-python3 eco/eco_design.py --design $(DESIGN_JSON) --source $(1)/src $(addprefix --run ,$(3)) --out $(1)/src/design.json.new
+python3 eco/eco_design.py --design $(DESIGN_JSON) --source $(1)/src --out $(1)/src/design.json.new
 mv $(1)/src/design.json.new $(1)/src/design.json
 endef
 
@@ -322,7 +320,7 @@ endef
 # ECO 1 on layout 8: the completion's cycle count
 eco1-src: $(ECO1_SRC)/design.json
 $(ECO1_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES) eco/eco_design.py
-	$(call eco_source,$(ECO1_DIR),$(ECO1_PATCHES),$(ECO1_RUNS))
+	$(call eco_source,$(ECO1_DIR),$(ECO1_PATCHES))
 
 eco1-synth: $(ECO1_NETLIST)
 $(ECO1_NETLIST): $(ECO1_SRC)/design.json tools/synth.tcl $(SYNTH_SDC) eco/register_names.py
@@ -352,7 +350,7 @@ eco1-checks: eco1
 # ECO 2 on ECO 1: the APB crossing's answer to an access that meets a core reset
 eco2-src: $(ECO2_SRC)/design.json
 $(ECO2_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO2_PATCHES) eco/eco_design.py
-	$(call eco_source,$(ECO2_DIR),$(ECO2_PATCHES),$(ECO2_RUNS))
+	$(call eco_source,$(ECO2_DIR),$(ECO2_PATCHES))
 
 eco2-synth: $(ECO2_NETLIST)
 $(ECO2_NETLIST): $(ECO2_SRC)/design.json tools/synth.tcl $(SYNTH_SDC) eco/register_names.py

@@ -221,3 +221,55 @@ The registered count was reviewed once more, from the RTL patch, the control uni
      - minor
      - Listed as a weakness.
      - none in the repository
+
+ECO 2
+-----
+
+The three faults that functional ECO 2 repairs (Functional ECO 2) were found in release 1.2 after its sign-off, by simulation of APB accesses across a core reset alone. They are F1 to F3 below. The repaired crossing was then reviewed once, from the patched RTL, by a reviewer who had not written it and who ran the bus interface and the register block in a harness of its own with synchronizers that resolve early, late or at random: about 1.4 million random accesses with core resets from 1 to 40 ns apart, ``presetn`` pulses, both resets together, and ``clk`` at 850 MHz and at four times ``pclk``, each access checked for the number of times the core served it, its answer against that, its read data and deadlock. That harness is not in the repository, so its counts are not figures of this project. The review's findings are F4 to F7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - COMMIT with uncommitted, non-zero staged bases; ``rst_n`` falls 20 ns after the setup edge for 8 ns. The access ends without an error, and after the reset STATUS reads 2, the active bases 0, and the four descriptor credits come at the 22nd to 25th edges after ``rst_n`` rises: the core served the COMMIT, was reset, and served the still raised request again.
+     - serious
+     - The core refuses requests from its reset until the APB side has seen the reset (reset notice, returned through a synchronizer) and two edges after, by holding its acknowledge high with an error answer; an answer given before the reset is held.
+     - ``core_reset`` run (sequence ``commit_across_reset``: the case and 80 cases with the fall 12 to 30 ns after the setup edge and 6 to 20 ns low); it fails on the RTL of 1.2
+   * - F2
+     - COMMIT with ``rst_n`` falling 11 ns before the setup edge and rising 1 ns after it. The access ends with an error, yet the COMMIT takes effect: the bus interface withdrew its raised request and answered itself, and the core, out of reset, served it.
+     - serious
+     - The bus interface no longer withdraws a raised request; it answers an access itself only while no request is raised.
+     - ``core_reset`` run (sequence ``commit_in_reset``); fails on the RTL of 1.2
+   * - F3
+     - Read of ID with ``rst_n`` falling 19 ns after the setup edge for 40 ns. The access ends without an error and returns 0, because the reset cleared the answer while its acknowledge crossed.
+     - serious
+     - The answer of a served access is held through the reset until its request falls.
+     - ``core_reset`` run (sequence ``read_across_reset``, falls 0 to 40 ns after the setup edge); fails on the RTL of 1.2
+   * - F4
+     - The SCRATCH registers are written and served, a core reset alone follows, and a COMMIT after it commits bases of 0 and brings the credits, with every access ending without an error. This holds also when the last SCRATCH write is served just before the reset.
+     - serious
+     - None in the RTL: the reset clears the staged bases, and software writes them again and then COMMIT after every core reset, as the integration notes require. A check of the bases written since the reset would be a new feature. Interface, Resets now says that a write served before the reset does not count.
+     - none in the testbench; listed in the integration notes' open items
+   * - F5
+     - A second core reset within about 20 ns of the first finds the returned notice still high, so its own notice clears before the APB side samples it. No answer is wrong, because the first notice is still seen, but an access can then wait one more cycle for the acknowledge: 5 wait states, where single resets give at most 4.
+     - note
+     - None needed. Interface, Resets gives 5 wait states, and the Specification describes the second reset's case.
+     - the bound is checked by every run of the ECO's testbench; back-to-back resets that close are not in it
+   * - F6
+     - An APB requester that ``presetn`` does not reset keeps its access open across the APB reset, and the bus interface takes it as a new access, so a REFETCH_CLEAR is served twice.
+     - note
+     - None: the APB requester is reset with ``presetn``, as AMBA APB expects. The integration notes state it.
+     - none
+   * - F7
+     - ``reg_rdata`` and ``reg_error`` have no plain reset value. With both resets released 8 ns after power-up, they stay unknown after the resets, until the first access is served; the unknown value never reaches ``apb_prdata``.
+     - note
+     - None needed: the bus interface reads them only with the acknowledge, which is known after the resets.
+     - the four-state reset check (``make reset-x-check``) on the ECO's RTL
+
+The review also derived the two figures of Interface, Resets for ``clk`` at four times ``pclk`` or faster: an access that meets a core reset ends within 5 wait states, and a setup phase at the fifth ``pclk`` edge after ``rst_n`` rises, or later, is served. The ``reset_release`` sequence of the ``core_reset`` run measured the fifth edge at 850 and 100 MHz, with ``rst_n`` low for 5 ns and for about 20 ns. Not reviewed: the engine beyond the register block after the reset, timing of the new paths, and protocol violations of the APB requester.

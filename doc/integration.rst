@@ -50,7 +50,7 @@ Clocks and resets
      - Synchronized inside: the registers enter reset at the third or fourth ``clk`` edge after the pin falls and leave it at the fourth edge after the pin rises. ``clk`` must run across both, because the registers reset synchronously. ``rst_n`` must stay low across at least four rising edges of ``clk``. After the reset, software writes the scratch bases and COMMIT before the engine takes a descriptor.
    * - ``presetn``
      - APB reset
-     - Independent of ``rst_n``. Synchronized inside like ``rst_n``, on ``pclk``, which must run across assertion and release.
+     - Independent of ``rst_n``. Synchronized inside like ``rst_n``, on ``pclk``, which must run across assertion and release. The APB requester must be reset with it, because the bus interface takes an access that is still open after ``presetn`` rises as a new one.
    * - ``scan_en``
      - test controller
      - Held at 0 in functional operation.

@@ -264,13 +264,13 @@ Resets
 
 rst_n resets the core domain: every register above, the descriptor buffer, the credit counts and any running block. presetn resets only the APB bus interface. Each reset input passes a synchronizer that asserts at once and releases on the second rising edge of its clock after the input rises, followed by two more stages, so that the registers enter reset at a clock edge: they take their reset values at the third or fourth rising edge after the input falls, and run normally from the fifth rising edge after the input rises. For a reset input that changes between two edges, the core leaves reset at the fourth rising edge of clk after rst_n rises, and the APB bus interface at the fourth rising edge of pclk after presetn rises. rst_n must stay low across at least four rising edges of clk.
 
-After a core reset, the engine grants its four descriptor credits only once both conditions hold: 16 cycles have passed since the core left reset, so that the first credit is transferred no earlier than the 22nd rising edge of clk after rst_n rises; and a COMMIT write has taken effect since the reset, which STATUS bit 1 shows. The credits are transferred at four consecutive edges. The first is transferred at the 22nd edge if the COMMIT has taken effect by then, and otherwise before the COMMIT write's access ends. Until the commit, the engine takes no descriptor, so no block runs with scratch bases that the APB side has not written since the reset. The engine's completion credit count is 0 after the reset, and it counts the completion credits transferred from the fifth rising edge of clk after rst_n rises. A block that was running is lost without a completion.
+After a core reset, the engine grants its four descriptor credits only once both conditions hold: 16 cycles have passed since the core left reset, so that the first credit is transferred no earlier than the 22nd rising edge of clk after rst_n rises; and a COMMIT write has taken effect since the reset, which STATUS bit 1 shows. The credits are transferred at four consecutive edges. The first is transferred at the 22nd edge if the COMMIT has taken effect by then, and otherwise before the COMMIT write's access ends. Until the commit, the engine takes no descriptor. The reset clears the staged bases too, so the APB side writes them again before the COMMIT, and a write to them that was served before the reset does not count. The engine's completion credit count is 0 after the reset, and it counts the completion credits transferred from the fifth rising edge of clk after rst_n rises. A block that was running is lost without a completion.
 
 rst_n is also the reset of the router's endpoint of the fabric port and of the queue manager's endpoints of both credit links. The integration notes state what each endpoint must do after the reset: the router's endpoint drops the responses of reads accepted before the reset and takes no new request until every earlier read and write has finished; the queue manager's endpoints leave reset by the twelfth rising edge of clk after rst_n rises and send their first completion credit no earlier than 16 cycles after their own release.
 
 presetn does not disturb the registers or a running block. An access cut off by presetn may or may not have taken effect. An access whose setup phase is at the second rising edge of pclk after presetn rises, or later, is served normally.
 
-No port accepts a transfer while the logic behind it is in reset. fab_rd_rsp_ready, desc_credit and apb_pready are low from the moment their domain's reset input falls until the registers behind them leave reset, so no transfer completes at the first edge of a reset. An APB access while the core's registers are in reset ends at once with apb_pslverr high and read data 0, and so does an APB write to COMMIT then, which does not set STATUS bit 1.
+No port accepts a transfer while the logic behind it is in reset. fab_rd_rsp_ready, desc_credit and apb_pready are low from the moment their domain's reset input falls until the registers behind them leave reset, so no transfer completes at the first edge of a reset. An APB access meets a core reset when rst_n falls, or the core is in reset, between its setup phase and its end. Such an access ends with apb_pslverr high and read data 0 within 5 wait states and has no effect, unless the core served it before its registers entered reset: it then ends as served, and the reset clears what a write changed. A COMMIT that meets a core reset therefore never sets STATUS bit 1 after it. An access whose setup phase is at the fifth rising edge of pclk after the core leaves reset, or later, is served normally.
 
 Scan
 ----

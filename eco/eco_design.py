@@ -4,18 +4,11 @@ import json
 parser = argparse.ArgumentParser(description="design description of a patched copy of the RTL and bench")
 parser.add_argument("--design", required=True)
 parser.add_argument("--source", required=True)
-parser.add_argument("--run", action="append", default=[])
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 design = json.load(open(args.design))
 design["files"] = [args.source + "/" + name for name in design["files"]]
 design["bench"]["files"] = [args.source + "/" + name for name in design["bench"]["files"]]
-
-# runs that the patched bench adds
-for run in args.run:
-    if run in design["bench"]["plusargs"]:
-        raise SystemExit(f"eco_design: run {run} is already in the bench")
-    design["bench"]["plusargs"].append(run)
 
 json.dump(design, open(args.out, "w"), indent=2)
