@@ -95,11 +95,6 @@ from = ["u_apb_if.reg_req", "u_apb_regs.reg_ack"]
 reason = "request and acknowledge of the four-phase APB handshake, each through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage4"]
-reason = "the core's register reset, carried to the APB side through a two-flop synchronizer"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb_if.reg_addr", "u_apb_if.reg_wdata", "u_apb_if.reg_write"]
 reason = "held from the request's rise until the acknowledge returns"

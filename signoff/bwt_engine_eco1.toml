@@ -83,3 +83,9 @@ max = 80.089
 [[goal]]
 figure = "cell_area_um2"
 max = 16482.5
+
+# the core reset crossing of 1.1 and 1.2; ECO 2 replaces it by the reset notice
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage4"]
+reason = "the core's register reset, carried to the APB side through a two-flop synchronizer"
