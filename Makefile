@@ -323,7 +323,7 @@ $(ECO1_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCH
 	$(call eco_source,$(ECO1_DIR),$(ECO1_PATCHES))
 
 eco1-synth: $(ECO1_NETLIST)
-$(ECO1_NETLIST): $(ECO1_SRC)/design.json tools/synth.tcl $(SYNTH_SDC) eco/register_names.py
+$(ECO1_NETLIST): $(ECO1_SRC)/design.json tools/synth.tcl $(SYNTH_SDC) eco/register_names.py $(NETLIST)
 	$(ECO1_MAKE) synth
 	python3 eco/register_names.py --start $(NETLIST) --netlist $@ --top $(DESIGN)
 
@@ -353,7 +353,7 @@ $(ECO2_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO2_PATCH
 	$(call eco_source,$(ECO2_DIR),$(ECO2_PATCHES))
 
 eco2-synth: $(ECO2_NETLIST)
-$(ECO2_NETLIST): $(ECO2_SRC)/design.json tools/synth.tcl $(SYNTH_SDC) eco/register_names.py
+$(ECO2_NETLIST): $(ECO2_SRC)/design.json tools/synth.tcl $(SYNTH_SDC) eco/register_names.py $(ECO1_NETLIST)
 	$(ECO2_MAKE) synth
 	python3 eco/register_names.py --start $(ECO1_NETLIST) --netlist $@ --top $(DESIGN)
 
