@@ -31,3 +31,21 @@ bwt_engine_eco1,setup_slack_ns,0.101683
 bwt_engine_eco1,synth_cells,97884
 bwt_engine_eco1,timed_endpoints,85808
 bwt_engine_eco1,wire_length_um,1.13186e+06
+bwt_engine_eco2,bench_cycles,12631
+bwt_engine_eco2,bench_refetch_cycles,5
+bwt_engine_eco2,bench_reset_access_waits,4
+bwt_engine_eco2,bench_segment_cycles,13178
+bwt_engine_eco2,bench_served_setup_edge,5
+bwt_engine_eco2,cell_area_um2,16468.8
+bwt_engine_eco2,core_area_um2,53433.6
+bwt_engine_eco2,die_area_um2,53433.6
+bwt_engine_eco2,excepted_endpoints,1050
+bwt_engine_eco2,exceptions,11
+bwt_engine_eco2,hold_slack_ns,0.011461
+bwt_engine_eco2,max_delays_ns,11.176
+bwt_engine_eco2,period_ns,1.176
+bwt_engine_eco2,power_mw,79.7564
+bwt_engine_eco2,setup_slack_ns,0.101683
+bwt_engine_eco2,synth_cells,98178
+bwt_engine_eco2,timed_endpoints,85828
+bwt_engine_eco2,wire_length_um,1.13473e+06
