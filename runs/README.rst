@@ -306,3 +306,13 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      - 16,461
      - 018-release-1.2
+   * - ECO 2 on ECO 1: first patch (refusal window of four edges) against the three cases, then the reset notice; layout with dead-net and scan-order fixes; whole sign-off run with ``--record``
+     - working tree between f2e6c2d and ac31a6c
+     - ECO routed, filled and extracted; sign-off FAIL on ``crossings`` only (entry moved, then PASS alone)
+     - +89.5 (flow), +101.7 (sign-off)
+     - 0
+     - +13.0 (flow), +11.5 (sign-off)
+     - 0
+     - 0
+     - 16,469
+     - 019-eco2-eco1
