@@ -241,6 +241,11 @@ Release 1.2 is ECO 1 on layout 8 (Functional ECO 1). Bits 63:32 of ``cmpl_data``
 
 ``make eco1-views`` writes the views of the ECO into ``build/eco1/views`` by the same recipes as for layout 8, and the table above holds for them. The differences are in the content: the netlists hold the ECO's 477 added cells, among them 64 registers (``u_engine_control.count_stamp`` and ``u_engine_control.block_cycles``, one segment of the scan chains), so the chains hold 2,547 to 2,612 flops and the chain view lists the new order. The LEF abstract keeps 1.1's north pin order, which ``make views`` checks. The GDS, SPEF, SDC and Liberty views are those of the ECO's layout. The refetch tables are measured again on the patched RTL and the ECO's netlist.
 
+Release 1.3
+-----------
+
+Release 1.3 is ECO 2 on release 1.2 (Functional ECO 2). An APB access that meets a core reset alone ends with the core's own answer: with ``apb_pslverr`` and no effect, unless the core served it before the reset (Interface, Resets). Ports, pins and their order, the outline, the constraints and the port budgets are those of 1.1, and every cell of ECO 1 keeps its place. ``make eco2-views`` writes the views into ``build/eco2/views``. The netlists hold the ECO's 393 added cells, among them 5 registers in ``u_apb_regs`` (the reset notice, its returned copy's synchronizer and the two edges of refusal), one segment of a core chain, so the chains hold 2,547 to 2,612 flops. The APB crossing now carries a reset notice from the core and its copy back, each through a two-flop synchronizer, in place of the core's register reset. Software writes the scratch bases and COMMIT after every core reset, since the reset clears the staged bases too.
+
 Refetch latency per bank
 ------------------------
 
@@ -360,4 +365,9 @@ What stays open in the release, or was found weak by a probe or by reasoning, is
 - ECO 1: the ``desc_present`` term of ``count_stamp``'s load is redundant, so a mutant that drops it changes no output and cannot be caught (Design review, ECO 1, E12).
 - Two bench mutants of the completion path survive with the testbench of 1.1 and with the patched testbench of 1.2 alike: a completion credit lost when a completion is sent in the cycle that a credit arrives, and a completion register that loads again while its completion waits for a credit. The testbench of 1.1 is fixed with its release, and the patch of ECO 1 adds no case for them.
 - The ECO's layout script repeats the net snapshot of the flow's own ECO stage, because that stage's script stays as it was released with layout 8.
+- Release 1.3 was signed off by ``make signoff-eco2 SIGNOFF_FLAGS=--release`` on a clean checkout, with layout 8 and ECO 1 rebuilt to their released final DEFs; their release sign-offs stand from 1.1 and 1.2 (run record Release 1.3).
+- ECO 2: a core reset alone clears the staged scratch bases, and a COMMIT after it commits bases of 0 unless software has written them again; a SCRATCH write served just before the reset ends without an error and is still cleared. The block does not check that the bases were written since the reset (Design review, ECO 2, F4).
+- ECO 2: two core resets less than about 20 ns apart can make an access wait 5 cycles, the figure that Interface, Resets states; the testbench's cases reach 4 (Design review, ECO 2, F5). An APB requester that ``presetn`` does not reset can have one transfer served twice (F6). ``reg_rdata`` and ``reg_error`` have no plain reset value and stay unknown in four-state simulation until the first access after power-up, which never reaches a port (F7).
+- ECO 2: the testbench of 1.1 already has the twelve runs that the sign-off command allows, so the four sequences of ECO 2 run inside the ``core_reset`` run; each also runs alone by its own test name.
+- ECO 2 adds 11 hold buffers (1,918 against 1,907 on ECO 1, ``make added-cells`` in the release run, run record Release 1.3).
 - ECO 1 adds 2 hold buffers (1,907 on the ECO's layout against 1,905 on layout 8, ``make added-cells`` on the ECO's build, run record Release 1.2).

@@ -316,3 +316,13 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      - 16,469
      - 019-eco2-eco1
+   * - release 1.3: ``make signoff-eco2 SIGNOFF_FLAGS=--release`` on a clean checkout, with the ECO's figures recorded by the run of 019
+     - 2973ffb
+     - SIGNOFF PASS, 30 checks; own checks PASS
+     - +101.7
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 16,469
+     - 020-release-1.3
