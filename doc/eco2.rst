@@ -1,23 +1,12 @@
 Functional ECO 2
 ================
 
-Release 1.3 changes how the APB crossing answers an access that meets a core reset (``rst_n`` pulsed while ``presetn`` stays high). In release 1.2 the bus interface and the register block each decided alone whether an access had been served, and a core reset could make them disagree. A COMMIT written across a short core reset took effect after the reset with the cleared scratch bases, so the engine granted its descriptor credits with both scratch bases at 0. A COMMIT that ended with ``apb_pslverr`` could still take effect, and a read of ID could end without ``apb_pslverr`` and return 0. The change is made as an ECO on release 1.2 (ECO 1 on layout 8): the RTL, constraints, testbench and flow of 1.1 and the patches of ECO 1 stay as they are, and the change is a further pair of patches in ``eco/`` with the same layout script.
-
-Cause
------
-
-Three paths of 1.2 let the two sides disagree.
-
-- The register block served any request that it found high once it was out of reset, including one raised before or during its reset. It could serve a COMMIT, be reset, and serve the same request again with the cleared staging registers, because the bus interface drops its request only once it sees the acknowledge.
-- The core reset cleared the acknowledge, read data and error while the bus interface's synchronized acknowledge could still be high from an access served before the reset, so the bus interface took the cleared data without an error.
-- The bus interface withdrew a request that it had already raised once its synchronizer showed the core reset, and answered with an error itself, while the core, out of reset by then, could still serve that request.
-
-A core reset can also be shorter than a ``pclk`` cycle, so the bus interface's copy of the core's register reset can miss it altogether.
+Release 1.3 has the register block alone decide whether an APB access that meets a core reset alone (``rst_n`` pulsed while ``presetn`` stays high) is served, and has the bus interface end the access with that answer (Interface, Resets). The change is made as an ECO on release 1.2 (ECO 1 on layout 8): the RTL, constraints, testbench and flow of 1.1 and the patches of ECO 1 stay as they are, and the change is a further pair of patches in ``eco/`` with the same layout script. Design review, ECO 2 gives the failing cases of 1.2 that it removes.
 
 Register transfer changes
 -------------------------
 
-The core decides, and the bus interface reports what the core did.
+The core decides, and the bus interface reports what the core did. A core reset can be shorter than a ``pclk`` cycle, so the APB side learns of it from a notice that the core holds until the APB side's synchronized copy of it comes back.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +34,7 @@ The five new registers are the scan flops that the flow uses for plain flops (``
 Verification
 ------------
 
-The sign-off command runs at most twelve testbench runs, and the testbench of 1.1 has twelve, so the cases are four sequences added to the ``core_reset`` run, which also runs each alone as its own test. ``commit_across_reset`` writes COMMIT with staged, uncommitted bases while ``rst_n`` falls 20 ns after the setup edge for 8 ns, and then over 80 cases with the fall 12 to 30 ns after the setup edge and ``rst_n`` low for 6 to 20 ns. After each reset STATUS bit 1 and the active bases must read 0 and no descriptor credit may come until a COMMIT written after the reset, which must then bring the credits and the newly staged bases. ``commit_in_reset`` writes COMMIT with ``rst_n`` falling 11 ns before the setup edge and rising 1 ns after it, and the access must end with ``apb_pslverr`` and no effect. ``read_across_reset`` reads ID with ``rst_n`` falling 0 to 40 ns after the setup edge for 40 ns, and each read must return 0x42575401 without ``apb_pslverr``, or 0 with it. ``reset_release`` moves the rise of ``rst_n`` across a ``pclk`` period in 40 steps, with ``rst_n`` low for 5 ns and for about 20 ns, and reads ID and writes a scratch register with their setup phase at the first to sixth ``pclk`` edge after the rise; every access from the fifth edge on must be served. In every run an access that meets a core reset must end within 5 wait states, and with data 0 when it ends with ``apb_pslverr``. The three sequences of the faulty cases fail on the RTL of 1.2 and pass on the patched RTL (run record ECO 2 on ECO 1).
+The sign-off command runs at most twelve testbench runs, and the testbench of 1.1 has twelve, so the cases are four sequences added to the ``core_reset`` run, which also runs each alone as its own test. ``commit_across_reset`` writes COMMIT with staged, uncommitted bases while ``rst_n`` falls 20 ns after the setup edge for 8 ns, and then over 80 cases with the fall 12 to 30 ns after the setup edge and ``rst_n`` low for 6 to 20 ns. After each reset STATUS bit 1 and the active bases must read 0 and no descriptor credit may come until a COMMIT written after the reset, which must then bring the credits and the newly staged bases. ``commit_in_reset`` writes COMMIT with ``rst_n`` falling 11 ns before the setup edge and rising 1 ns after it, and the access must end with ``apb_pslverr`` and no effect. ``read_across_reset`` reads ID with ``rst_n`` falling 0 to 40 ns after the setup edge for 40 ns, and each read must return 0x42575401 without ``apb_pslverr``, or 0 with it. ``reset_release`` moves the rise of ``rst_n`` across a ``pclk`` period in 40 steps, with ``rst_n`` low for 5 ns and for about 20 ns, and reads ID and writes a scratch register with their setup phase at the first to sixth ``pclk`` edge after the rise; every access from the fifth edge on must be served. In every run an access that meets a core reset must end within 5 wait states, and with data 0 when it ends with ``apb_pslverr``. Run record ECO 2 on ECO 1 gives their results on the RTL of 1.2 and on the patched RTL.
 
 Sign-off proves the ECO's netlist equal to the resynthesized patched RTL and to the patched RTL, register by register.
 

@@ -244,7 +244,7 @@ Release 1.2 is ECO 1 on layout 8 (Functional ECO 1). Bits 63:32 of ``cmpl_data``
 Release 1.3
 -----------
 
-Release 1.3 is ECO 2 on release 1.2 (Functional ECO 2). An APB access that meets a core reset alone ends with the core's own answer: with ``apb_pslverr`` and no effect, unless the core served it before the reset (Interface, Resets). Ports, pins and their order, the outline, the constraints and the port budgets are those of 1.1, and every cell of ECO 1 keeps its place. ``make eco2-views`` writes the views into ``build/eco2/views``. The netlists hold the ECO's 393 added cells, among them 5 registers in ``u_apb_regs`` (the reset notice, its returned copy's synchronizer and the two edges of refusal), one segment of a core chain, so the chains hold 2,547 to 2,612 flops. The APB crossing now carries a reset notice from the core and its copy back, each through a two-flop synchronizer, in place of the core's register reset. Software writes the scratch bases and COMMIT after every core reset, since the reset clears the staged bases too.
+Release 1.3 is ECO 2 on release 1.2 (Functional ECO 2). An APB access that meets a core reset alone ends with the core's own answer: with ``apb_pslverr`` and no effect, unless the core served it before the reset (Interface, Resets). Ports, pins and their order, the outline, the constraints and the port budgets are those of 1.1, and every cell of ECO 1 keeps its place. ``make eco2-views`` writes the views into ``build/eco2/views``. The netlists hold the ECO's 393 added cells, among them 5 registers in ``u_apb_regs`` (the reset notice, its returned copy's synchronizer and the two edges of refusal), one segment of a core chain, so the chains hold 2,547 to 2,612 flops. The APB crossing carries a reset notice from the core to the APB side and its copy back, each through a two-flop synchronizer. Software writes the scratch bases and COMMIT after every core reset, since the reset clears the staged bases too.
 
 Refetch latency per bank
 ------------------------
