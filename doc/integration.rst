@@ -365,7 +365,7 @@ What stays open in the release, or was found weak by a probe or by reasoning, is
 - ECO 1: the ``desc_present`` term of ``count_stamp``'s load is redundant, so a mutant that drops it changes no output and cannot be caught (Design review, ECO 1, E12).
 - Two bench mutants of the completion path survive with the testbench of 1.1 and with the patched testbench of 1.2 alike: a completion credit lost when a completion is sent in the cycle that a credit arrives, and a completion register that loads again while its completion waits for a credit. The testbench of 1.1 is fixed with its release, and the patch of ECO 1 adds no case for them.
 - The ECO's layout script repeats the net snapshot of the flow's own ECO stage, because that stage's script stays as it was released with layout 8.
-- Release 1.3 was signed off by ``make signoff-eco2 SIGNOFF_FLAGS=--release`` on a clean checkout, with layout 8 and ECO 1 rebuilt to their released final DEFs; their release sign-offs stand from 1.1 and 1.2 (run record Release 1.3).
+- Release 1.3 was signed off by ``make signoff-eco2 SIGNOFF_FLAGS=--release`` on a clean checkout, with layout 8 and ECO 1 rebuilt to their released final DEFs. Layout 8 passed a whole release sign-off again in the same build; ECO 1's stands from 1.2, with only its crossing check run again (run record Release 1.3).
 - ECO 2: a core reset alone clears the staged scratch bases, and a COMMIT after it commits bases of 0 unless software has written them again; a SCRATCH write served just before the reset ends without an error and is still cleared. The block does not check that the bases were written since the reset (Design review, ECO 2, F4).
 - ECO 2: two core resets less than about 20 ns apart can make an access wait 5 cycles, the figure that Interface, Resets states; the testbench's cases reach 4 (Design review, ECO 2, F5). An APB requester that ``presetn`` does not reset can have one transfer served twice (F6). ``reg_rdata`` and ``reg_error`` have no plain reset value and stay unknown in four-state simulation until the first access after power-up, which never reaches a port (F7).
 - ECO 2: the testbench of 1.1 already has the twelve runs that the sign-off command allows, so the four sequences of ECO 2 run inside the ``core_reset`` run; each also runs alone by its own test name.

@@ -87,4 +87,11 @@ Figures against the README
 Not run
 -------
 
-The whole ``make signoff SIGNOFF_FLAGS=--release``, which signs off layout 8 and ECO 1 again before ECO 2, was not run. Their release sign-offs stand from 1.1 and 1.2, on the same final DEFs. Their configurations changed only in where the core reset's crossing entry stands, and ``signoff run --only crossings`` passed on both in the working build (7 of 7 items each).
+The whole ``make signoff SIGNOFF_FLAGS=--release``, which signs off layout 8 and ECO 1 again before ECO 2, was not run in one piece. Their configurations changed only in where the core reset's crossing entry stands, and ``signoff run --only crossings`` passed on both in the working build (7 of 7 items each). In the same clone, after ``make gds``, ``signoff run signoff/bwt_engine.toml -j 6 --release`` on layout 8 at commit be58de9 then passed (3,713 s)::
+
+   PASS  crossings    7 of 7 items passed, 477 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bwt_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ECO 1's whole release sign-off stands from 1.2, on the same final DEF; it was not run again with the moved entry, which only its crossing check reads.

@@ -42,7 +42,7 @@ Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--re
 
 Each is described in Integration notes, Open items and known weaknesses.
 
-- The whole `make signoff SIGNOFF_FLAGS=--release`, which signs off layout 8, ECO 1 and ECO 2 in one run, was not made for 1.2 or 1.3. Each ECO was signed off with the release bars by its own `make signoff-ecoN`, and the release sign-offs of layout 8 (1.1) and ECO 1 (1.2) stand on the final DEFs that the build of 1.3 repeated byte for byte; the configurations of layout 8 and ECO 1 changed since only in where the core reset's crossing entry stands, and `--only crossings` passed on both. The sign-off command takes `--release` and `--record` only in separate runs, so a release needs a recording run before it.
+- The whole `make signoff SIGNOFF_FLAGS=--release`, which signs off layout 8, ECO 1 and ECO 2 in one run, was not made for 1.2 or 1.3. Each ECO was signed off with the release bars by its own `make signoff-ecoN`. The build of 1.3 repeated the final DEFs of layout 8 and ECO 1 byte for byte; layout 8 passed a whole release sign-off again on it with the configuration of 1.3 (run record Release 1.3), and ECO 1's release sign-off stands from 1.2, with only its crossing check run again (`--only crossings`, PASS) after its configuration's crossing entry moved. The sign-off command takes `--release` and `--record` only in separate runs, so a release needs a recording run before it.
 - ECO 2: a core reset alone clears the staged scratch bases, so a COMMIT after it commits bases of 0 unless software writes them again, as the integration notes require; the block does not check it (Design review, ECO 2, F4).
 - ECO 2: an access that meets a core reset ended within 4 wait states in the testbench; 5 are stated, for two core resets less than about 20 ns apart, which only the review's own harness reached (Design review, ECO 2, F5). The sign-off command allows twelve testbench runs, so the cases of ECO 2 are sequences of the `core_reset` run.
 - ECO 2 needs 393 cells, above the 300 first planned for it, because the changed registers' cones are copied whole with the register block's read multiplexer (run record ECO 2 on ECO 1).
