@@ -272,4 +272,4 @@ The three faults that functional ECO 2 repairs (Functional ECO 2) were found in 
      - None needed: the bus interface reads them only with the acknowledge, which is known after the resets.
      - the four-state reset check (``make reset-x-check``) on the ECO's RTL
 
-The review also derived the two figures of Interface, Resets for ``clk`` at four times ``pclk`` or faster: an access that meets a core reset ends within 5 wait states, and a setup phase at the fifth ``pclk`` edge after ``rst_n`` rises, or later, is served. The ``reset_release`` sequence of the ``core_reset`` run measured the fifth edge at 850 and 100 MHz, with ``rst_n`` low for 5 ns and for about 20 ns. Not reviewed: the engine beyond the register block after the reset, timing of the new paths, and protocol violations of the APB requester.
+The review also derived the two figures of Interface, Resets for ``clk`` at four times ``pclk`` or faster: an access that meets a core reset ends within 5 wait states, and a setup phase at the fifth ``pclk`` edge after ``rst_n`` rises, or later, is served. The ``reset_release`` sequence of the ``core_reset`` run measured the fifth edge at 850 and 100 MHz, with ``rst_n`` low for 5 ns and for about 20 ns. Not reviewed: the engine beyond the register block after the reset, timing of the new paths, and protocol violations of the APB requester. The review also saw the core's register reset drop for exactly one ``clk`` cycle when ``rst_n`` falls again three or four edges after it rose, which the crossing handles and whose effect on the other units was not checked.

@@ -359,7 +359,7 @@ What stays open in the release, or was found weak by a probe or by reasoning, is
 - Power is estimated from an activity run without cell delays, so glitch power is left out, and the SRAMs' power is what the specification's per-macro figures state.
 - Layout 8 takes 79.69 mW on the workload at SS against 79.79 mW for layout 7. The hold and timing buffers taken out carried little of the workload's activity, and the clock tree, the flops and the SRAMs make up most of the power. The layout tool's power recovery changed no cell, because the kit's Liberty states no cell footprints.
 - ``scan_en`` has no arc in the Liberty views, because both modes hold it constant (Hand-off views).
-- ``make ci`` prints one line when it starts and nothing more until both branches end, about 13 to 16 minutes later; a CI system that stops a silent job sooner would cut it off.
+- ``make ci`` prints one line when it starts and nothing more until its three branches end, 588 s later on a fresh clone of a2cd886; a CI system that stops a silent job sooner would cut it off.
 - Release 1.2 was signed off by ``make signoff-eco1 SIGNOFF_FLAGS=--release`` on a clean checkout. The whole ``make signoff SIGNOFF_FLAGS=--release``, which signs off layout 8 again before the ECO, was not run for 1.2, so layout 8's release sign-off is that of 1.1, on the same final DEF (run record Release 1.2). The registered count of ECO 1 was reviewed a second time, after the plan's review, and no fault was found (Design review, ECO 1).
 - ECO 1: no testbench run reaches a block count of 2^18 cycles or the wrap of ``cycle_count``, so bits 63:50 of ``cmpl_data`` and bits 31:18 of ``count_stamp`` and ``block_cycles`` never leave 0 in simulation, and a mutant there survives (Design review, ECO 1, E10 and E13).
 - ECO 1: the ``desc_present`` term of ``count_stamp``'s load is redundant, so a mutant that drops it changes no output and cannot be caught (Design review, ECO 1, E12).
@@ -369,5 +369,6 @@ What stays open in the release, or was found weak by a probe or by reasoning, is
 - ECO 2: a core reset alone clears the staged scratch bases, and a COMMIT after it commits bases of 0 unless software has written them again; a SCRATCH write served just before the reset ends without an error and is still cleared. The block does not check that the bases were written since the reset (Design review, ECO 2, F4).
 - ECO 2: two core resets less than about 20 ns apart can make an access wait 5 cycles, the figure that Interface, Resets states; the testbench's cases reach 4 (Design review, ECO 2, F5). An APB requester that ``presetn`` does not reset can have one transfer served twice (F6). ``reg_rdata`` and ``reg_error`` have no plain reset value and stay unknown in four-state simulation until the first access after power-up, which never reaches a port (F7).
 - ECO 2: the testbench of 1.1 already has the twelve runs that the sign-off command allows, so the four sequences of ECO 2 run inside the ``core_reset`` run; each also runs alone by its own test name.
+- ECO 2: the review of the crossing saw the core's register reset drop for exactly one ``clk`` cycle when ``rst_n`` falls again three or four edges after it rose; it is harmless to the crossing, and its effect on the other units was not checked (Design review, ECO 2).
 - ECO 2 adds 11 hold buffers (1,918 against 1,907 on ECO 1, ``make added-cells`` in the release run, run record Release 1.3).
 - ECO 1 adds 2 hold buffers (1,907 on the ECO's layout against 1,905 on layout 8, ``make added-cells`` on the ECO's build, run record Release 1.2).

@@ -95,3 +95,8 @@ The whole ``make signoff SIGNOFF_FLAGS=--release``, which signs off layout 8 and
    SIGNOFF PASS bwt_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ECO 1's whole release sign-off stands from 1.2, on the same final DEF; it was not run again with the moved entry, which only its crossing check reads.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit a2cd886, with an empty HOME and an empty build folder, ended with ``ci: all three branches passed`` after 588 s. Only documents changed after that commit.

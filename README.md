@@ -4,7 +4,7 @@
 
 ![layout](doc/layout_eco2.png)
 
-Release 1.3, ECO 2 on ECO 1 on layout 8, drawn by `make eco2-views` at commit ac31a6c: the two rows of eight text banks with their pin channels, the four leaf RAMs under the fabric band, the placed cells, and in red the 393 cells that ECO 2 added beside the APB pins and the register block at the west edge, grown so that single cells show. ECO 1 is `doc/layout_eco1.png` and layout 8 alone `doc/layout.png`.
+Release 1.3, ECO 2 on ECO 1 on layout 8, drawn by `make eco2-views` at commit ac31a6c and again, byte for byte, by the release run of commit 2973ffb: the two rows of eight text banks with their pin channels, the four leaf RAMs under the fabric band, the placed cells, and in red the 393 cells that ECO 2 added beside the APB pins and the register block at the west edge, grown so that single cells show. ECO 1 is `doc/layout_eco1.png` and layout 8 alone `doc/layout.png`.
 
 ## Targets
 
@@ -63,7 +63,7 @@ Each is described in Integration notes, Open items and known weaknesses.
 - The four-state reset check judges registered outputs from the fourth edge after reset.
 - Power leaves out glitches and takes the SRAMs' power from the specification. Layout 8 saves 0.1 mW on 1.0, because the buffers taken out carried little activity.
 - `scan_en` has no arc in the Liberty views.
-- `make ci` prints nothing for about 16 minutes while its branches run.
+- `make ci` prints nothing while its branches run (588 s on a fresh clone of a2cd886).
 
 ## Building and testing
 
