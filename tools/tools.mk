@@ -124,3 +124,6 @@ $(ECO1_DIR)/registers.txt: $(NETLIST) $(ECO1_NETLIST) $(ECO_REGISTER_INPUTS)
 
 $(ECO2_DIR)/registers.txt: $(ECO1_NETLIST) $(ECO2_NETLIST) $(ECO_REGISTER_INPUTS)
 	$(call eco_registers,$(ECO2_DIR),$(ECO1_NETLIST))
+
+$(ECO3_DIR)/registers.txt: $(ECO2_NETLIST) $(ECO3_NETLIST) $(ECO_REGISTER_INPUTS)
+	$(call eco_registers,$(ECO3_DIR),$(ECO2_NETLIST))
