@@ -13,7 +13,7 @@ KLAYOUT ?= klayout
 SCAN ?= 1
 OPENROAD ?= openroad
 
-# functional ECOs 1 and 2, built under layout 8's folder; ECO 2 carries ECO 1's patches too
+# functional ECOs 1 to 3, built under layout 8's folder; each ECO carries the patches of those before it
 ECO1_DIR = $(BUILD_DIR)/eco1
 ECO1_SRC = $(ECO1_DIR)/src
 ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_bench.patch
@@ -22,6 +22,10 @@ ECO2_DIR = $(BUILD_DIR)/eco2
 ECO2_SRC = $(ECO2_DIR)/src
 ECO2_PATCHES = $(ECO1_PATCHES) eco/eco2_rtl.patch eco/eco2_bench.patch
 ECO2_NETLIST = $(ECO2_DIR)/synth/$(DESIGN).v
+ECO3_DIR = $(BUILD_DIR)/eco3
+ECO3_SRC = $(ECO3_DIR)/src
+ECO3_PATCHES = $(ECO2_PATCHES) eco/eco3_rtl.patch eco/eco3_bench.patch
+ECO3_NETLIST = $(ECO3_DIR)/synth/$(DESIGN).v
 
 # the synthesis and layout tools, by name and options
 -include tools/tools.mk
@@ -206,9 +210,10 @@ ci-layout:
 
 # the patched RTL and bench of each ECO, checked by the command on the ECO's own configuration
 ci-eco:
-	$(MAKE) eco1-src eco2-src
+	$(MAKE) eco1-src eco2-src eco3-src
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(ECO1_DIR)/signoff-ci -j $(CI_ECO_JOBS)
 	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml --only lock,design,bench --out $(ECO2_DIR)/signoff-ci -j $(CI_ECO_JOBS)
+	$(SIGNOFF) run signoff/$(DESIGN)_eco3.toml --only lock,design,bench --out $(ECO3_DIR)/signoff-ci -j $(CI_ECO_JOBS)
 
 # ci fails when any branch fails, once all have ended, and prints the end of each failed branch's log
 ci:
@@ -235,9 +240,10 @@ signoff: gds views picture
 	$(MAKE) scan-check reset-x-check reset-paths targets slvt macro-clocks view-timing drc-undrawn
 	$(MAKE) signoff-eco1
 	$(MAKE) signoff-eco2
+	$(MAKE) signoff-eco3
 
 # one ECO alone; the layouts it starts from are built first when they are absent
-.PHONY: signoff-eco1 signoff-eco2
+.PHONY: signoff-eco1 signoff-eco2 signoff-eco3
 signoff-eco1: eco1-views
 	$(SIGNOFF) run signoff/$(DESIGN)_eco1.toml -j 6 $(SIGNOFF_FLAGS) --out $(ECO1_DIR)/signoff/$(DESIGN)
 	$(MAKE) eco1-checks
@@ -245,6 +251,10 @@ signoff-eco1: eco1-views
 signoff-eco2: eco2-views
 	$(SIGNOFF) run signoff/$(DESIGN)_eco2.toml -j 6 $(SIGNOFF_FLAGS) --out $(ECO2_DIR)/signoff/$(DESIGN)
 	$(MAKE) eco2-checks
+
+signoff-eco3: eco3-views
+	$(SIGNOFF) run signoff/$(DESIGN)_eco3.toml -j 6 $(SIGNOFF_FLAGS) --out $(ECO3_DIR)/signoff/$(DESIGN)
+	$(MAKE) eco3-checks
 
 # proof that the tie contexts' age counter changes no output of the block (mutant 26 of the sign-off's
 # draw lies there), in two halves, the tie port and the register interface; each has a negative control that must fail
@@ -266,16 +276,18 @@ clean-layout:
 
 FORCE:
 
-# Functional ECOs. ECO 1 runs on layout 8 and ECO 2 on ECO 1. Each applies its patches, and those of the
+# Functional ECOs. ECO 1 runs on layout 8, ECO 2 on ECO 1 and ECO 3 on ECO 2. Each applies its patches, and those of the
 # ECOs before it, to a copy of the RTL and bench under the build folder, takes the gate patch from the
 # resynthesized copy, runs the ECO script on the database before it, and then runs the views and own
 # checks of layout 8 on its own folder; make never rebuilds a stage there, only the ECO
 ECO_MAKE = $(MAKE) --no-print-directory -o $(1)/finish.stamp BUILD_DIR=$(1) DESIGN_JSON=$(1)/src/design.json NETLIST=$(1)/synth/$(DESIGN).v
 ECO1_MAKE = $(call ECO_MAKE,$(ECO1_DIR))
 ECO2_MAKE = $(call ECO_MAKE,$(ECO2_DIR))
+ECO3_MAKE = $(call ECO_MAKE,$(ECO3_DIR))
 ECO_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-.PHONY: eco1 eco1-src eco1-synth eco1-views eco1-checks eco2 eco2-src eco2-synth eco2-views eco2-checks
+.PHONY: eco1 eco1-src eco1-synth eco1-views eco1-checks eco2 eco2-src eco2-synth eco2-views eco2-checks \
+  eco3 eco3-src eco3-synth eco3-views eco3-checks
 
 # the patched copy: ECO folder, patches. The resynthesized netlist's
 # registers keep the names they have in the layout that the ECO starts from (eco/register_names.py)
@@ -375,3 +387,32 @@ eco2-views: eco2
 
 eco2-checks: eco2
 	$(call eco_checks,$(ECO2_DIR))
+
+# ECO 3 on ECO 2: the returned reset notice held low while the APB bus interface is in its own reset
+eco3-src: $(ECO3_SRC)/design.json
+$(ECO3_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO3_PATCHES) eco/eco_design.py
+	$(call eco_source,$(ECO3_DIR),$(ECO3_PATCHES))
+
+eco3-synth: $(ECO3_NETLIST)
+$(ECO3_NETLIST): $(ECO3_SRC)/design.json tools/synth.tcl $(SYNTH_SDC) eco/register_names.py $(ECO2_NETLIST)
+	$(ECO3_MAKE) synth
+	python3 eco/register_names.py --start $(ECO2_NETLIST) --netlist $@ --top $(DESIGN)
+
+$(ECO3_DIR)/gate_patch.json: $(ECO3_DIR)/registers.txt eco/gate_patch.py
+	$(call eco_gate_patch,$(ECO3_DIR))
+
+$(ECO3_DIR)/eco3.inputs: FORCE $(ECO3_DIR)/gate_patch.json $(ECO2_DIR)/finish.stamp
+	@mkdir -p $(ECO3_DIR)/logs
+	@md5sum $(call functional_eco_inputs,$(ECO3_DIR),$(ECO2_DIR)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3_DIR)/finish.stamp: $(ECO3_DIR)/eco3.inputs
+	$(call eco_layout,$(ECO3_DIR),$(ECO2_DIR))
+
+eco3: $(ECO3_DIR)/finish.stamp
+
+eco3-views: eco3
+	$(ECO3_MAKE) gds views picture PICTURE_MARK=$(ECO3_DIR)/reports/added_cells.txt
+
+eco3-checks: eco3
+	$(call eco_checks,$(ECO3_DIR))

@@ -223,7 +223,7 @@ Setup uncertainty is 35 ps and hold uncertainty 10 ps on every clock. Setup and 
 
 Each ``reset_sync`` has two stages with an asynchronous clear, which assert at once and release on the second edge of the clock after the pin rises, and two plain stages behind them. Every other register uses the output of the fourth stage synchronously, because ASAP7 has no scan flop with an asynchronous reset. That reset asserts and releases at a clock edge, so every register of the domain enters and leaves reset at the same edge, and the path from the fourth stage to each register is timed like any other. A reset that asserted between two edges would reach some registers at one edge and the rest at the next, and in the APB domain such a split could launch a register request with a partly cleared address or data into the core. The two clearing stages are the only flops outside the scan chains. Every clock gate is forced on while its domain's register reset is asserted, so that gated registers reset too. The ready, credit and ``apb_pready`` outputs are gated by a port reset that asserts with the second stage and releases with the fourth, so that no transfer completes at the first edge of a reset. The APB side learns of a core reset from a reset notice, which the register block sets with its register reset and clears, once the reset has ended, when the bus interface's synchronized copy of it comes back high through a second ``sync_cell``, so that a core reset shorter than a ``pclk`` cycle is still seen. A second reset within about two ``pclk`` cycles of the first can find the copy still high and is then carried by the first one's notice, whose copy is still high at the APB side. The reset behaviour at the ports is given in Interface, Resets, and the reset of the router's and the queue manager's endpoints in the integration notes.
 
-The registers live in the core domain. The APB domain holds only the bus interface, which carries each access into the core by a request and acknowledge handshake through ``sync_cell`` pairs and holds ``apb_pready`` low until the core has finished. The bus fields stay stable while the request crosses, so they are not synchronized bit by bit. The core alone decides whether an access is served, and the bus interface ends the access with the core's answer. From its reset until the returned notice has arrived, and for two edges after, the register block holds its acknowledge high and answers with an error and data 0, so that it serves no request raised before the APB side saw the reset. An answer given before the reset is held until its request falls. The bus interface drops a raised request only on the acknowledge or on ``presetn``, and answers an access with an error itself only while its request is not yet raised and the notice is seen.
+The registers live in the core domain. The APB domain holds only the bus interface, which carries each access into the core by a request and acknowledge handshake through ``sync_cell`` pairs and holds ``apb_pready`` low until the core has finished. The bus fields stay stable while the request crosses, so they are not synchronized bit by bit. The core alone decides whether an access is served, and the bus interface ends the access with the core's answer. From its reset until the returned notice has arrived, and for two edges after, the register block holds its acknowledge high and answers with an error and data 0, so that it serves no request raised before the APB side saw the reset. An answer given before the reset is held until its request falls. The bus interface drops a raised request only on the acknowledge or on ``presetn``, and answers an access with an error itself only while its request is not yet raised and the notice is seen. An access whose setup phase falls in the bus interface's own reset starts at its access phase, two edges after that reset ends, and by then the core may have cleared its notice, since the returned copy crosses back during that reset too. The bus interface therefore keeps the notice's synchronized copy of the last three ``pclk`` edges in a history without reset, and refuses such an access also when any of them was high.
 
 Floorplan
 ---------

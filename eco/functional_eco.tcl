@@ -72,15 +72,21 @@ set output_nets {}
 
 # registers that the start layout lacks are added under their own names, as the scan flop of their drive
 set new_registers {}
+set new_register_clocks {}
 dict for {register master_name} [dict get $patch register_masters] {
   if {[$block findInst [db_name $register]] ne "NULL"} continue
   if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
     error "$::eco_name: new register $register is a $master_name, which has no scan twin"
   }
+  set clock [dict get $patch register_clocks $register]
+  if {$clock eq ""} {
+    error "$::eco_name: new register $register takes its clock from no port"
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] [db_name $register]]
   set net [odb::dbNet_create $block ${::eco_name}_[dict size $new_registers]_QN]
   [$inst findITerm QN] connect $net
   dict set new_registers [$inst getName] $inst
+  dict set new_register_clocks [$inst getName] $clock
 }
 
 # a leaf is a register, clock gate or macro pin of the layout, or a port behind its input buffer
@@ -430,7 +436,7 @@ foreach node_leaf [dict get $patch leaves] {
 }
 puts "$::eco_name: $moved_inputs inputs joined a nearer branch of their register's buffer tree"
 
-# New registers take their clock from the nearest leaf net of the core clock tree, no leaf taking
+# New registers take their clock from the nearest leaf net of their clock's tree, no leaf taking
 # more than four of them, and their scan enable from the nearest branch of the scan_en tree.
 proc clock_root {net} {
   global clock_roots
@@ -460,10 +466,11 @@ foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]] || [dict exists $new_registers [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {[dict exists $leaves $net]} continue
-  if {[clock_root $net] eq "clk"} {
+  set root [clock_root $net]
+  if {$root ne "" && $root ne "gated"} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        dict set leaves $net [center [$iterm getInst]]
+        dict set leaves $net [list $root [center [$iterm getInst]]]
       }
     }
   }
@@ -473,7 +480,9 @@ set scan_enable_tree [branches [[$block findBTerm scan_en] getNet]]
 dict for {register inst} $new_registers {
   set point [center $inst]
   set best ""
-  dict for {net driver} $leaves {
+  dict for {net leaf} $leaves {
+    lassign $leaf root driver
+    if {$root ne [dict get $new_register_clocks $register]} continue
     if {[dict exists $leaf_load $net] && [dict get $leaf_load $net] >= 4} continue
     set length [manhattan $driver $point]
     if {$best eq "" || $length < $best_length} {
@@ -488,9 +497,9 @@ dict for {register inst} $new_registers {
 puts "$::eco_name: [dict size $new_registers] new registers on [dict size $leaf_load] clock tree leaves:\
  [join [lmap {net count} $leaf_load { string cat [$net getName] " " $count }] {, }]"
 
-# The new registers are stitched as one segment into the core chain, behind the scan flop nearest to
-# the first of them whose output feeds the next scan input directly; a synchronizer's first stage,
-# whose output also feeds that next flop's data input, is passed over.
+# The new registers of each clock are stitched as one segment into a chain of that clock, behind the
+# scan flop nearest to the first of them whose output feeds the next scan input directly; a
+# synchronizer's first stage, whose output also feeds that next flop's data input, is passed over.
 proc scan_successor {inst} {
   foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
     set other [$iterm getInst]
@@ -527,14 +536,19 @@ proc fed_by_any {registers inst} {
   return 0
 }
 
-if {[dict size $new_registers]} {
-  set remaining [dict values $new_registers]
+foreach clock [lsort -unique [dict values $new_register_clocks]] {
+  set remaining {}
+  dict for {name inst} $new_registers {
+    if {[dict get $new_register_clocks $name] eq $clock} {
+      lappend remaining $inst
+    }
+  }
   set segment {}
   set start [mean [lmap inst $remaining { center $inst }]]
   set best ""
   foreach inst [$block getInsts] {
     if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]] || [dict exists $new_registers [$inst getName]]} continue
-    if {[clock_root [[$inst findITerm CLK] getNet]] ne "clk"} continue
+    if {[clock_root [[$inst findITerm CLK] getNet]] ne $clock} continue
     set length [manhattan [center $inst] $start]
     if {$best ne "" && $length >= $best_length} continue
     set next [scan_successor $inst]
