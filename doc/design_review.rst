@@ -273,3 +273,35 @@ The three faults that functional ECO 2 repairs (Functional ECO 2) were found in 
      - the four-state reset check (``make reset-x-check``) on the ECO's RTL
 
 The review also derived the two figures of Interface, Resets for ``clk`` at four times ``pclk`` or faster: an access that meets a core reset ends within 5 wait states, and a setup phase at the fifth ``pclk`` edge after ``rst_n`` rises, or later, is served. The ``reset_release`` sequence of the ``core_reset`` run measured the fifth edge at 850 and 100 MHz, with ``rst_n`` low for 5 ns and for about 20 ns. Not reviewed: the engine beyond the register block after the reset, timing of the new paths, and protocol violations of the APB requester. The review also saw the core's register reset drop for exactly one ``clk`` cycle when ``rst_n`` falls again three or four edges after it rose, which the crossing handles and whose effect on the other units was not checked.
+
+ECO 3
+-----
+
+The fault that functional ECO 3 repairs (Functional ECO 3) was found in release 1.3 after its sign-off, by simulation of an APB access set up while the bus interface leaves its own reset and the core is in reset. It is G1 below. G2 is the fault of the first repair that was tried, and G3 was found by the review of the repair that was kept, in release 1.3 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - SCRATCH bases written, not committed. ``presetn`` falls, ``rst_n`` 0.2 ns later; ``presetn`` rises 40 ns later and ``rst_n`` 50 ns after it fell, so the core leaves reset just after the second ``pclk`` edge after ``presetn`` rises, where a COMMIT has its setup phase. The access ends without an error after 7 wait states, STATUS reads 2 and the credits follow, with the bases that the reset cleared. The bus interface is still in reset at that setup phase and starts the access two edges after leaving it, while the returned notice had let the core end its refusal meanwhile.
+     - serious
+     - The bus interface keeps a history of the notice's synchronized copy over three ``pclk`` edges, without reset, and refuses an access that starts at its access phase when any of it is set.
+     - ``core_reset`` run (sequence ``reset_overlap``: 497 cases, setup phases at the second to eighth edge after ``presetn`` rises, ``rst_n`` rising from 15 ns before to 25 ns after the setup edge, and rising before ``presetn``); 40 cases fail on the RTL of 1.3
+   * - G2
+     - The first repair cleared the last stage of the notice's synchronizer on the APB side while the bus interface was in reset, so that the core kept refusing until that side had seen the notice. With the two resets overlapping, which every power-up does, the core then refused every access until the eighth ``pclk`` edge after ``presetn`` rises: the testbench's bring-up read of ID, set up before the eighth edge, ended with an error.
+     - serious
+     - The first repair was dropped for the history above, which refuses only an access that waited through the bus interface's reset.
+     - every run of the testbench (bring-up); run record ECO 3 on ECO 2
+   * - G3
+     - ``presetn`` low for 40 ns, a COMMIT set up at the second ``pclk`` edge after it rises, and ``rst_n`` falling 35 ns after that setup edge, between the fifth and sixth edges, for 15 ns. The bus interface starts the access at the fifth edge and raises its request at the sixth, when its copy of the notice is still low. The core, already in reset, refuses the request, and the refusal returns through the acknowledge's synchronizer: the access ends with ``apb_pslverr``, data 0 and no effect, but after 6 wait states where 5 were stated. ``rst_n`` falling 26.6 to 40.8 ns after a setup edge at the second edge gives 6 or 7, and 26.7 to 30.8 ns after one at the third edge gives 6. Release 1.3 answers every such case in the same way.
+     - moderate
+     - None in the RTL, since an access set up in the bus interface's reset is decided only after that reset ends. Interface, Resets states 7 wait states for an access set up at the second, third or fourth edge after ``presetn`` rises that meets a core reset.
+     - the review's own harness only; in ``reset_overlap`` ``rst_n`` always falls 0.2 ns after ``presetn``
+
+The review of ECO 3 read the patched bus interface and register block against Interface, Resets and ran the two versions of the bus interface, those of 1.3 and of the patch, side by side in a harness of its own with the top's reset synchronizers and the register block at 850 and 100 MHz. Its sweeps moved the fall and rise of ``rst_n`` around setup phases at the second to eighth edge after ``presetn`` rises, with the two resets overlapping in either order, two core resets, about 100,000 random cases per seed with ``presetn`` pulses shorter than a ``pclk`` period, and synchronizers that resolve early or late at random. No access that met a core reset was served or had an effect on the patch (1.3 served 111 to 1,312 per sweep), and every answer that changed from 1.3 belongs to an access that Interface, Resets lets the patch refuse. The most wait states of a refused access that meets a core reset were 7, 6 and 5 at the second, third and fourth edge, and 4 from the fifth. The history's missing reset let no unknown value reach an output in four-state power-ups. Not reviewed: the other testbench runs, the netlist and layout, other clock ratios, APB requesters that break the protocol, accesses cut off by ``presetn``, and core resets shorter than four ``clk`` edges.

@@ -40,4 +40,4 @@ The gate patch, placement, repair and routing are those of ECOs 1 and 2 (Functio
 Review
 ------
 
-The repaired crossing was reviewed once from the patched RTL by a reviewer who had not written it. Design review, ECO 3 lists the cases and what became of them.
+The repaired crossing was reviewed once from the patched RTL, by simulation of the crossing alone beside that of 1.3. The review found no access that met a core reset and was served, and one case, in 1.3 as well, in which an access set up while the bus interface leaves its own reset takes more wait states than were stated. Interface, Resets now states 7 for such accesses. Design review, ECO 3 lists the cases and what the review did not cover.

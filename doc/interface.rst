@@ -270,7 +270,7 @@ rst_n is also the reset of the router's endpoint of the fabric port and of the q
 
 presetn does not disturb the registers or a running block. An access cut off by presetn may or may not have taken effect. An access whose setup phase is at the second rising edge of pclk after presetn rises, or later, is served normally, except as the next paragraph states for a core reset. An access whose setup phase is at the second, third or fourth edge waits until the APB bus interface has left reset. If the core has been in reset at any time after the second rising edge of pclk before presetn rises, such an access either is served normally or ends with apb_pslverr high and read data 0 and has no effect, even where it does not meet the core reset.
 
-No port accepts a transfer while the logic behind it is in reset. fab_rd_rsp_ready, desc_credit and apb_pready are low from the moment their domain's reset input falls until the registers behind them leave reset, so no transfer completes at the first edge of a reset. An APB access meets a core reset when rst_n falls, or the core is in reset, between its setup phase and its end. Such an access ends with apb_pslverr high and read data 0 within 5 wait states and has no effect, unless the core served it before its registers entered reset: it then ends as served, and the reset clears what a write changed. A COMMIT that meets a core reset therefore never sets STATUS bit 1 after it. An access whose setup phase is at the fifth rising edge of pclk after the core leaves reset, or later, is served normally, apart from the case of the paragraph before.
+No port accepts a transfer while the logic behind it is in reset. fab_rd_rsp_ready, desc_credit and apb_pready are low from the moment their domain's reset input falls until the registers behind them leave reset, so no transfer completes at the first edge of a reset. An APB access meets a core reset when rst_n falls, or the core is in reset, between its setup phase and its end. Such an access ends with apb_pslverr high and read data 0 within 5 wait states, or within 7 where its setup phase is at the second, third or fourth rising edge of pclk after presetn rises, and has no effect, unless the core served it before its registers entered reset: it then ends as served, and the reset clears what a write changed. A COMMIT that meets a core reset therefore never sets STATUS bit 1 after it. An access whose setup phase is at the fifth rising edge of pclk after the core leaves reset, or later, is served normally, apart from the case of the paragraph before.
 
 Scan
 ----

@@ -49,3 +49,21 @@ bwt_engine_eco2,setup_slack_ns,0.101683
 bwt_engine_eco2,synth_cells,98178
 bwt_engine_eco2,timed_endpoints,85828
 bwt_engine_eco2,wire_length_um,1.13473e+06
+bwt_engine_eco3,bench_cycles,12631
+bwt_engine_eco3,bench_refetch_cycles,5
+bwt_engine_eco3,bench_reset_access_waits,4
+bwt_engine_eco3,bench_segment_cycles,13178
+bwt_engine_eco3,bench_served_setup_edge,5
+bwt_engine_eco3,cell_area_um2,16470.3
+bwt_engine_eco3,core_area_um2,53433.6
+bwt_engine_eco3,die_area_um2,53433.6
+bwt_engine_eco3,excepted_endpoints,1053
+bwt_engine_eco3,exceptions,11
+bwt_engine_eco3,hold_slack_ns,0.011657
+bwt_engine_eco3,max_delays_ns,11.176
+bwt_engine_eco3,period_ns,1.176
+bwt_engine_eco3,power_mw,79.7568
+bwt_engine_eco3,setup_slack_ns,0.101683
+bwt_engine_eco3,synth_cells,97851
+bwt_engine_eco3,timed_endpoints,85840
+bwt_engine_eco3,wire_length_um,1.13476e+06
