@@ -246,6 +246,11 @@ Release 1.3
 
 Release 1.3 is ECO 2 on release 1.2 (Functional ECO 2). An APB access that meets a core reset alone ends with the core's own answer: with ``apb_pslverr`` and no effect, unless the core served it before the reset (Interface, Resets). Ports, pins and their order, the outline, the constraints and the port budgets are those of 1.1, and every cell of ECO 1 keeps its place. ``make eco2-views`` writes the views into ``build/eco2/views``. The netlists hold the ECO's 393 added cells, among them 5 registers in ``u_apb_regs`` (the reset notice, its returned copy's synchronizer and the two edges of refusal), one segment of a core chain, so the chains hold 2,547 to 2,612 flops. The APB crossing carries a reset notice from the core to the APB side and its copy back, each through a two-flop synchronizer. Software writes the scratch bases and COMMIT after every core reset, since the reset clears the staged bases too.
 
+Release 1.4
+-----------
+
+Release 1.4 is ECO 3 on release 1.3 (Functional ECO 3). An APB access whose setup phase falls while the bus interface is still in its own reset, at the second to fourth ``pclk`` edge after ``presetn`` rises, may be refused with ``apb_pslverr`` and no effect when the core has been in reset at any time after the second ``pclk`` edge before ``presetn`` rose, whether or not the access meets that core reset (Interface, Resets). Software that releases both resets together should therefore begin its accesses at the fifth ``pclk`` edge after ``presetn`` rises and the fifth after the core leaves reset, or treat an error on the first accesses as a refusal and repeat them. Such an access that meets a core reset can take up to 7 wait states. Ports, pins and their order, the outline, the constraints and the port budgets are those of 1.1, and every cell of ECO 2 that the ECO keeps stays in its place. ``make eco3-views`` writes the views into ``build/eco3/views``. The netlists hold the ECO's 62 added cells, among them 3 registers in ``u_apb_if`` (the notice's history), one segment of chain 0 among the APB domain's registers, so the chains hold 2,547 to 2,612 flops.
+
 Refetch latency per bank
 ------------------------
 
@@ -359,7 +364,7 @@ What stays open in the release, or was found weak by a probe or by reasoning, is
 - Power is estimated from an activity run without cell delays, so glitch power is left out, and the SRAMs' power is what the specification's per-macro figures state.
 - Layout 8 takes 79.69 mW on the workload at SS against 79.79 mW for layout 7. The hold and timing buffers taken out carried little of the workload's activity, and the clock tree, the flops and the SRAMs make up most of the power. The layout tool's power recovery changed no cell, because the kit's Liberty states no cell footprints.
 - ``scan_en`` has no arc in the Liberty views, because both modes hold it constant (Hand-off views).
-- ``make ci`` prints one line when it starts and nothing more until its three branches end, 588 s later on a fresh clone of a2cd886; a CI system that stops a silent job sooner would cut it off.
+- ``make ci`` prints one line when it starts and nothing more until its three branches end, 845 s later on a fresh clone of 37ee448; a CI system that stops a silent job sooner would cut it off.
 - Release 1.2 was signed off by ``make signoff-eco1 SIGNOFF_FLAGS=--release`` on a clean checkout. The whole ``make signoff SIGNOFF_FLAGS=--release``, which signs off layout 8 again before the ECO, was not run for 1.2, so layout 8's release sign-off is that of 1.1, on the same final DEF (run record Release 1.2). The registered count of ECO 1 was reviewed a second time, after the plan's review, and no fault was found (Design review, ECO 1).
 - ECO 1: no testbench run reaches a block count of 2^18 cycles or the wrap of ``cycle_count``, so bits 63:50 of ``cmpl_data`` and bits 31:18 of ``count_stamp`` and ``block_cycles`` never leave 0 in simulation, and a mutant there survives (Design review, ECO 1, E10 and E13).
 - ECO 1: the ``desc_present`` term of ``count_stamp``'s load is redundant, so a mutant that drops it changes no output and cannot be caught (Design review, ECO 1, E12).
@@ -372,3 +377,8 @@ What stays open in the release, or was found weak by a probe or by reasoning, is
 - ECO 2: the review of the crossing saw the core's register reset drop for exactly one ``clk`` cycle when ``rst_n`` falls again three or four edges after it rose; it is harmless to the crossing, and its effect on the other units was not checked (Design review, ECO 2).
 - ECO 2 adds 11 hold buffers (1,918 against 1,907 on ECO 1, ``make added-cells`` in the release run, run record Release 1.3).
 - ECO 1 adds 2 hold buffers (1,907 on the ECO's layout against 1,905 on layout 8, ``make added-cells`` on the ECO's build, run record Release 1.2).
+- Release 1.4 was signed off by ``make signoff-eco3 SIGNOFF_FLAGS=--release`` on a clean checkout, with layout 8, ECO 1 and ECO 2 rebuilt to their released final DEFs. The whole ``make signoff SIGNOFF_FLAGS=--release`` was not run, so the release sign-offs of layout 8, ECO 1 and ECO 2 stand from 1.3 and 1.2 on the same final DEFs (run record Release 1.4).
+- ECO 3: an access set up at the second to fourth ``pclk`` edge after ``presetn`` rises is refused when the bus interface saw the core's reset notice at any of the first to fourth ``pclk`` edges after ``presetn`` rises, also when the core left reset before the access's setup phase and the access does not meet it. Interface, Resets allows this, and software repeats such an access.
+- ECO 3: an access set up at the second or third edge after ``presetn`` rises that meets a core reset falling after its setup phase ends with an error after up to 7 wait states, in 1.3 as well; Interface, Resets states 7 for these accesses and 5 for the others. Only the review's harness reached these cases, because ``rst_n`` falls 0.2 ns after ``presetn`` in every case of ``reset_overlap`` (Design review, ECO 3, G3). An access set up at the second to fourth edge that is served takes up to 7, 6 or 5 wait states in the testbench, against 4 for one set up later.
+- ECO 3: the ``reset_overlap`` sequence runs inside the ``core_reset`` run, like the sequences of ECO 2, and also alone by its own test name; alone it runs for 396 us of simulated time, and the whole run for 688 us.
+- ECO 3 adds 1 hold buffer (1,919 against 1,918 on ECO 2, ``make added-cells`` in the recording run's own checks, run record ECO 3 on ECO 2).

@@ -326,3 +326,23 @@ One row for each run that decided something. Times are in ps, areas in um2. Each
      - 0
      - 16,469
      - 020-release-1.3
+   * - ECO 3 on ECO 2: first patch (clear of the returned notice's synchronizer) dropped at the testbench's bring-up, then the history of the notice; layout with a clock tree leaf and scan segment of the new registers' own clock; whole sign-off run with ``--record``
+     - 4877175, figures in 37ee448
+     - ECO routed, filled and extracted; SIGNOFF PASS, 29 checks; own checks PASS
+     - +89.5 (flow), +101.7 (sign-off)
+     - 0
+     - +13.0 (flow), +11.7 (sign-off)
+     - 0
+     - 0
+     - 16,470
+     - 021-eco3-eco2
+   * - release 1.4: ``make signoff-eco3 SIGNOFF_FLAGS=--release`` on a clean checkout, with the ECO's figures recorded by the run of 021
+     - 37ee448
+     - SIGNOFF PASS, 30 checks; own checks PASS
+     - +101.7
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 16,470
+     - 022-release-1.4
