@@ -301,7 +301,7 @@ The fault that functional ECO 3 repairs (Functional ECO 3) was found in release 
    * - G3
      - ``presetn`` low for 40 ns, a COMMIT set up at the second ``pclk`` edge after it rises, and ``rst_n`` falling 35 ns after that setup edge, between the fifth and sixth edges, for 15 ns. The bus interface starts the access at the fifth edge and raises its request at the sixth, when its copy of the notice is still low. The core, already in reset, refuses the request, and the refusal returns through the acknowledge's synchronizer: the access ends with ``apb_pslverr``, data 0 and no effect, but after 6 wait states where 5 were stated. ``rst_n`` falling 26.6 to 40.8 ns after a setup edge at the second edge gives 6 or 7, and 26.7 to 30.8 ns after one at the third edge gives 6. Release 1.3 answers every such case in the same way.
      - moderate
-     - None in the RTL, since an access set up in the bus interface's reset is decided only after that reset ends. Interface, Resets states 7 wait states for an access set up at the second, third or fourth edge after ``presetn`` rises that meets a core reset.
+     - None in the RTL, since an access set up in the bus interface's reset is decided only after that reset ends. Interface, Resets states 7 wait states for an access set up at the second, third or fourth edge after ``presetn`` rises that meets a core reset. The figure is the most that the review's sweeps measured, and it agrees with the review's count of edges (at most 9 minus the setup edge), but it is not proven.
      - the review's own harness only; in ``reset_overlap`` ``rst_n`` always falls 0.2 ns after ``presetn``
 
 The review of ECO 3 read the patched bus interface and register block against Interface, Resets and ran the two versions of the bus interface, those of 1.3 and of the patch, side by side in a harness of its own with the top's reset synchronizers and the register block at 850 and 100 MHz. Its sweeps moved the fall and rise of ``rst_n`` around setup phases at the second to eighth edge after ``presetn`` rises, with the two resets overlapping in either order, two core resets, about 100,000 random cases per seed with ``presetn`` pulses shorter than a ``pclk`` period, and synchronizers that resolve early or late at random. No access that met a core reset was served or had an effect on the patch (1.3 served 111 to 1,312 per sweep), and every answer that changed from 1.3 belongs to an access that Interface, Resets lets the patch refuse. The most wait states of a refused access that meets a core reset were 7, 6 and 5 at the second, third and fourth edge, and 4 from the fifth. The history's missing reset let no unknown value reach an output in four-state power-ups. Not reviewed: the other testbench runs, the netlist and layout, other clock ratios, APB requesters that break the protocol, accesses cut off by ``presetn``, and core resets shorter than four ``clk`` edges.

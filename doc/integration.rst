@@ -249,7 +249,7 @@ Release 1.3 is ECO 2 on release 1.2 (Functional ECO 2). An APB access that meets
 Release 1.4
 -----------
 
-Release 1.4 is ECO 3 on release 1.3 (Functional ECO 3). An APB access whose setup phase falls while the bus interface is still in its own reset, at the second to fourth ``pclk`` edge after ``presetn`` rises, may be refused with ``apb_pslverr`` and no effect when the core has been in reset at any time after the second ``pclk`` edge before ``presetn`` rose, whether or not the access meets that core reset (Interface, Resets). Software that releases both resets together should therefore begin its accesses at the fifth ``pclk`` edge after ``presetn`` rises and the fifth after the core leaves reset, or treat an error on the first accesses as a refusal and repeat them. Such an access that meets a core reset can take up to 7 wait states. Ports, pins and their order, the outline, the constraints and the port budgets are those of 1.1, and every cell of ECO 2 that the ECO keeps stays in its place. ``make eco3-views`` writes the views into ``build/eco3/views``. The netlists hold the ECO's 62 added cells, among them 3 registers in ``u_apb_if`` (the notice's history), one segment of chain 0 among the APB domain's registers, so the chains hold 2,547 to 2,612 flops.
+Release 1.4 is ECO 3 on release 1.3 (Functional ECO 3). An APB access whose setup phase falls while the bus interface is still in its own reset, at the second to fourth ``pclk`` edge after ``presetn`` rises, may be refused with ``apb_pslverr`` and no effect when the core has been in reset at any time after the second ``pclk`` edge before ``presetn`` rose, whether or not the access meets that core reset (Interface, Resets). Software that releases both resets together should therefore begin its accesses at the fifth ``pclk`` edge after ``presetn`` rises and the fifth after the core leaves reset, or treat an error on the first accesses as a refusal and repeat them. Ports, pins and their order, the outline, the constraints and the port budgets are those of 1.1, and every cell of ECO 2 that the ECO keeps stays in its place. ``make eco3-views`` writes the views into ``build/eco3/views``. The netlists hold the ECO's 62 added cells, among them 3 registers in ``u_apb_if`` (the notice's history), one segment of chain 0 among the APB domain's registers, so the chains hold 2,547 to 2,612 flops.
 
 Refetch latency per bank
 ------------------------
@@ -379,6 +379,6 @@ What stays open in the release, or was found weak by a probe or by reasoning, is
 - ECO 1 adds 2 hold buffers (1,907 on the ECO's layout against 1,905 on layout 8, ``make added-cells`` on the ECO's build, run record Release 1.2).
 - Release 1.4 was signed off by ``make signoff-eco3 SIGNOFF_FLAGS=--release`` on a clean checkout, with layout 8, ECO 1 and ECO 2 rebuilt to their released final DEFs. The whole ``make signoff SIGNOFF_FLAGS=--release`` was not run, so the release sign-offs of layout 8, ECO 1 and ECO 2 stand from 1.3 and 1.2 on the same final DEFs (run record Release 1.4).
 - ECO 3: an access set up at the second to fourth ``pclk`` edge after ``presetn`` rises is refused when the bus interface saw the core's reset notice at any of the first to fourth ``pclk`` edges after ``presetn`` rises, also when the core left reset before the access's setup phase and the access does not meet it. Interface, Resets allows this, and software repeats such an access.
-- ECO 3: an access set up at the second or third edge after ``presetn`` rises that meets a core reset falling after its setup phase ends with an error after up to 7 wait states, in 1.3 as well; Interface, Resets states 7 for these accesses and 5 for the others. Only the review's harness reached these cases, because ``rst_n`` falls 0.2 ns after ``presetn`` in every case of ``reset_overlap`` (Design review, ECO 3, G3). An access set up at the second to fourth edge that is served takes up to 7, 6 or 5 wait states in the testbench, against 4 for one set up later.
+- ECO 3: an access set up at the second or third edge after ``presetn`` rises that meets a core reset falling after its setup phase ends with an error after up to 7 wait states, in 1.3 as well; Interface, Resets states 7 for these accesses and 5 for the others; 7 is the most that the review measured, not a proven bound. Only the review's harness reached these cases, because ``rst_n`` falls 0.2 ns after ``presetn`` in every case of ``reset_overlap`` (Design review, ECO 3, G3). An access set up at the second to fourth edge that is served takes up to 7, 6 or 5 wait states in the testbench, against 4 for one set up later.
 - ECO 3: the ``reset_overlap`` sequence runs inside the ``core_reset`` run, like the sequences of ECO 2, and also alone by its own test name; alone it runs for 396 us of simulated time, and the whole run for 688 us.
 - ECO 3 adds 1 hold buffer (1,919 against 1,918 on ECO 2, ``make added-cells`` in the recording run's own checks, run record ECO 3 on ECO 2).

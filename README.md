@@ -4,7 +4,7 @@
 
 ![layout](doc/layout_eco3.png)
 
-Release 1.4, ECO 3 on ECO 2 on ECO 1 on layout 8, drawn by `make eco3-views` at commit 4877175 in the working build and again, byte for byte, in the release clone: the two rows of eight text banks with their pin channels, the four leaf RAMs under the fabric band, the placed cells, and in red the 62 cells that ECO 3 added beside the APB pins at the west edge, grown so that single cells show. ECO 2 is `doc/layout_eco2.png`, ECO 1 `doc/layout_eco1.png` and layout 8 alone `doc/layout.png`.
+Release 1.4, ECO 3 on ECO 2 on ECO 1 on layout 8, drawn by `make eco3-views` at commit 4877175 in the working build and again, byte for byte, by the release run of commit 37ee448: the two rows of eight text banks with their pin channels, the four leaf RAMs under the fabric band, the placed cells, and in red the 62 cells that ECO 3 added beside the APB pins at the west edge, grown so that single cells show. ECO 2 is `doc/layout_eco2.png`, ECO 1 `doc/layout_eco1.png` and layout 8 alone `doc/layout.png`.
 
 ## Targets
 
@@ -29,7 +29,7 @@ Release 1.0 is layout 7 at commit b7057e4, from `make signoff SIGNOFF_FLAGS=--re
 | hold buffers | at most 4,000 in 1.1 | 1,905 | 1,918 | 1,919 |
 | ECO: cells added, removed, resized | ECO 2: at most 500, 400, 100; ECO 3: at most 100, 80, 20 | | 393, 321, 0 | 62, 53, 0 |
 | ECO: start cells moved, nets rerouted | 0; at most 2,000 (ECO 3: 300) | | 0, 1,244 | 0, 203 |
-| APB access that meets a core reset | at most 5 wait states, 7 when set up at the second to fourth `pclk` edge after `presetn` rises; served from the fifth `pclk` edge after the core leaves reset (Interface, Resets) | not met (Design review, ECO 2, F1 to F3) | not met with both resets overlapping (Design review, ECO 3, G1) | at most 4 wait states in the testbench, both resets overlapping too, and 7 in the review's harness for a setup at the second edge after `presetn` rises (G3); served from the fifth edge after `rst_n` rises |
+| APB access that meets a core reset | at most 5 wait states, 7 when set up at the second to fourth `pclk` edge after `presetn` rises; served from the fifth `pclk` edge after the core leaves reset (Interface, Resets) | not met (Design review, ECO 2, F1 to F3) | not met with both resets overlapping (Design review, ECO 3, G1) | at most 4 wait states in the testbench, both resets overlapping too, and 7 in the review's own harness for a setup at the second edge after `presetn` rises, a figure measured, not proven (Design review, ECO 3, G3); served from the fifth edge after `rst_n` rises |
 
 ## Releases
 
@@ -45,7 +45,7 @@ Each is described in Integration notes, Open items and known weaknesses.
 
 - The whole `make signoff SIGNOFF_FLAGS=--release`, which signs off layout 8 and the three ECOs in one run, was not made for 1.2, 1.3 or 1.4. Each ECO was signed off with the release bars by its own `make signoff-ecoN`. The build of 1.4 repeated the final DEFs of layout 8, ECO 1 and ECO 2 byte for byte, so their release sign-offs stand from 1.3 (layout 8 and ECO 2) and 1.2 (ECO 1, with only its crossing check run again for 1.3). The sign-off command takes `--release` and `--record` only in separate runs, so a release needs a recording run before it.
 - ECO 3: an access set up at the second to fourth `pclk` edge after `presetn` rises is refused when the bus interface saw the core's reset notice at any of the first four `pclk` edges after `presetn` rises, also when the access does not meet that reset; Interface, Resets allows it, and software repeats such an access.
-- ECO 3: such an access that meets a core reset falling after its setup phase can end after 6 or 7 wait states, in 1.3 as well; Interface, Resets now states 7 for it. Only the review's own harness reached these cases, because `rst_n` falls just after `presetn` in every case of the testbench's `reset_overlap` (Design review, ECO 3, G3).
+- ECO 3: such an access that meets a core reset falling after its setup phase can end after 6 or 7 wait states, in 1.3 as well; Interface, Resets now states 7 for it, the most that the review's sweeps measured, which is not proven. Only the review's own harness reached these cases, because `rst_n` falls just after `presetn` in every case of the testbench's `reset_overlap` (Design review, ECO 3, G3).
 - ECO 2: a core reset alone clears the staged scratch bases, so a COMMIT after it commits bases of 0 unless software writes them again, as the integration notes require; the block does not check it (Design review, ECO 2, F4).
 - ECO 2: an access that meets a core reset ended within 4 wait states in the testbench; 5 are stated, for two core resets less than about 20 ns apart, which only the review's own harness reached (Design review, ECO 2, F5). The sign-off command allows twelve testbench runs, so the cases of ECO 2 are sequences of the `core_reset` run.
 - ECO 2 needs 393 cells, above the 300 first planned for it, because the changed registers' cones are copied whole with the register block's read multiplexer (run record ECO 2 on ECO 1).
