@@ -388,7 +388,7 @@ eco2-views: eco2
 eco2-checks: eco2
 	$(call eco_checks,$(ECO2_DIR))
 
-# ECO 3 on ECO 2: the returned reset notice held low while the APB bus interface is in its own reset
+# ECO 3 on ECO 2: an access set up in the APB reset is refused when the core's reset notice was seen meanwhile
 eco3-src: $(ECO3_SRC)/design.json
 $(ECO3_SRC)/design.json: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO3_PATCHES) eco/eco_design.py
 	$(call eco_source,$(ECO3_DIR),$(ECO3_PATCHES))

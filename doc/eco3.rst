@@ -23,8 +23,6 @@ The bus interface keeps a short history of the notice's synchronized copy, three
 
 The three new registers are scan flops (``SDFHx1``), clocked from the nearest leaf net of the ``pclk`` tree and stitched as one segment into the APB domain's part of chain 0, so the lockup latch still divides that chain's two domains. No port, clock, mode or constraint changes, and the crossing is unchanged: the history is fed by the last stage of the notice's synchronizer.
 
-The first patch tried held the returned copy low while the bus interface was in reset, as a clear of that synchronizer's last stage. It made the core refuse every access until the eighth ``pclk`` edge after ``presetn`` rises whenever the two resets overlap, which is every power-up, and the testbench's own bring-up read of ID ended with an error. It was dropped (run record ECO 3 on ECO 2).
-
 Verification
 ------------
 
